@@ -1,10 +1,14 @@
 include = ["signoff/kdm_top.limits.toml", "signoff/kdm_top.bumps.toml"]
 design = "designs/kdm_top.json"
 
+# The partition's views: routed, or placed for CI (-D part_views=build/kdm_part/placed_views)
+[vars]
+part_views = "build/kdm_part/results/asap7/kdm_part/base"
+
 [files]
 synth = "build/kdm_top/results/asap7/kdm_top/base/1_2_yosys.v"
-odb = "build/kdm_top/results/asap7/kdm_top/base/6_final.odb"
-gds = "build/kdm_top/results/asap7/kdm_top/base/6_final.gds"
+odb = "build/kdm_top_back/results/asap7/kdm_top/base/6_final.odb"
+gds = "build/kdm_top_back/results/asap7/kdm_top/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -42,9 +46,9 @@ output_ns = [0.0, 0.460]
 # MACROS
 [[macro]]
 name = "kdm_part"
-lef = "build/kdm_part/results/asap7/kdm_part/base/kdm_part.lef"
-gds = "build/kdm_part/results/asap7/kdm_part/base/6_final.gds"
-lib = { slow = "build/kdm_part/results/asap7/kdm_part/base/kdm_part_slow.lib", typical = "build/kdm_part/results/asap7/kdm_part/base/kdm_part_typ.lib", fast = "build/kdm_part/results/asap7/kdm_part/base/kdm_part_fast.lib" }
+lef = "$part_views/kdm_part.lef"
+gds = "$part_views/kdm_part.gds"
+lib = { slow = "$part_views/kdm_part_slow.lib", typical = "$part_views/kdm_part_typ.lib", fast = "$part_views/kdm_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -87,6 +87,10 @@ foreach entry $::kdm_sram_clock_pins {
 # SDC reads from the tree once clock_tree_built is set.
 set ::clock_tree_built 1
 source $::env(KDM_PART_SDC)
+
+# The flow leaves scan_en free from here on, so that hold repair also covers
+# the shift paths between neighbouring flops. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

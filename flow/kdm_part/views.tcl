@@ -17,9 +17,13 @@ set ::timing_views 1
 read_sdc $::env(KDM_VIEW_SDC)
 
 # PARASITICS
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if { [info exists ::env(KDM_VIEW_SPEF)] } {
+  read_spef $::env(KDM_VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,0 +1,87 @@
+# Top back end: clock tree, routing, GDS and hand-off views, in a work area
+# of its own that starts from the placed top of flow/kdm_top/flow.mk.
+#   make -f flow/kdm_top/back.mk top-gds
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+TOP_DIR = $(KDM_ROOT)/flow/kdm_top
+TOP_RESULTS = $(KDM_ROOT)/build/kdm_top/results/$(PLATFORM)/kdm_top/base
+BACK_WORK = $(KDM_ROOT)/build/kdm_top_back
+BACK_KEYS = $(BACK_WORK)/keys
+BACK_RESULTS = $(BACK_WORK)/results/$(PLATFORM)/kdm_top/base
+BACK_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(BACK_WORK)
+HANDOFF = $(KDM_ROOT)/build/handoff/kdm_top
+
+back_key = set -e; mkdir -p $(BACK_KEYS); \
+	{ sha256sum $(1); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-handoff FORCE
+
+$(BACK_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(BACK_RESULTS)
+	cp $(TOP_RESULTS)/3_place.sdc $(BACK_RESULTS)/3_place.sdc
+	cp $< $@
+
+# CLOCK TREE
+# The tree builder reads each partition's insertion delay from its Liberty
+# view (min and max_clock_tree_path of core_clk) and balances the top's
+# registers against it. The SDC is sourced again after the tree, and hold is
+# repaired at both corners to 10 ps.
+export KDM_TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+TOP_CTS_VARS = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST HOLD_SLACK_MARGIN
+
+$(BACK_KEYS)/cts.key: FORCE
+	@$(call back_key,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE),$(TOP_CTS_VARS))
+
+$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb $(BACK_KEYS)/cts.key
+	$(BACK_ORFS) do-cts
+
+top-cts: $(BACK_RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+export SKIP_REPORT_METRICS = 1
+TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER
+
+$(BACK_KEYS)/grt.key: FORCE
+	@$(call back_key,/dev/null,$(TOP_GRT_VARS))
+
+$(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb $(BACK_KEYS)/grt.key
+	$(BACK_ORFS) do-5_1_grt
+
+top-grt: $(BACK_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE
+$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb
+	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(BACK_RESULTS)/5_route.odb
+
+# FILL, FINAL REPORT AND GDS
+# The partition's GDS is merged into the top's.
+export ADDITIONAL_GDS = $(KDM_PART_VIEWS)/kdm_part.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+
+$(BACK_RESULTS)/6_final.odb: $(BACK_RESULTS)/5_route.odb
+	$(BACK_ORFS) do-finish
+
+$(BACK_RESULTS)/6_final.gds: $(BACK_RESULTS)/6_final.odb $(KDM_PART_VIEWS)/kdm_part.gds
+	$(BACK_ORFS) do-gds
+
+top-final: $(BACK_RESULTS)/6_final.odb
+top-gds: $(BACK_RESULTS)/6_final.gds
+
+# HAND-OFF
+top-handoff: top-gds
+	mkdir -p $(HANDOFF)
+	cp $(BACK_RESULTS)/6_final.gds $(HANDOFF)/kdm_top.gds
+	cp $(BACK_RESULTS)/6_final.v $(HANDOFF)/kdm_top.v
+	cp $(BACK_RESULTS)/6_final.spef $(HANDOFF)/kdm_top.spef
+	cp $(BACK_RESULTS)/6_final.def $(HANDOFF)/kdm_top.def
+	cp $(KDM_ROOT)/constraints/kdm_top.func.sdc $(KDM_ROOT)/constraints/kdm_top.shift.sdc $(HANDOFF)/
+	cp $(KDM_ROOT)/doc/kdm_top_pin_order.txt $(HANDOFF)/
