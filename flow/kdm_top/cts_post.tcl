@@ -12,7 +12,10 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# TIMING REPAIR
+# DESIGN AND TIMING REPAIR
+# scan_en was constant until now, so its fanout of one pin a flop is buffered
+# here. Left to the global-route stage, each buffer reroutes the whole net.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
