@@ -125,20 +125,30 @@ def check_die(report, block, level):
 def check_utilization(report, block, level, args):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
-    cells = macros = 0
+    cells = macros = taps = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight()
+        # Fill and decap (LEF class CORE SPACER) come after routing and hold no logic.
+        if master.getType() == "CORE_SPACER":
+            continue
         if master.isBlock():
             macros += area
         else:
             cells += area
+            if master.getType() == "CORE_WELLTAP":
+                taps += area
     scale = block.getDbUnitsPerMicron() ** 2
     if level == "kdm_part":
         value = 100.0 * (cells + macros) / core_area
         report.check(value <= args.util_max, "utilization",
                      f"{value:.1f}% of the core (cells, taps and macros), target {args.util_target:.0f}%, "
                      f"bound {args.util_max:.0f}%")
+        free = core_area - macros
+        if free > 0:
+            report.line("NOTE", "utilization",
+                        f"{100.0 * (cells - taps) / free:.1f}% of the core less macros ({(cells - taps) / scale:.0f} "
+                        f"um2 of cells without taps on {free / scale:.0f} um2)")
         return
     rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows())
     if rows == 0:

@@ -47,8 +47,9 @@ END LIBRARY
 """
 
 
-def run_check(design, config, lefs):
+def run_check(design, config, lefs, extra=()):
     command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), design, "--config", config]
+    command += list(extra)
     for lef in lefs:
         command += ["--lef", lef]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
@@ -147,3 +148,14 @@ def test_empty_design_fails(tmp_path):
     assert status == 1, lines
     assert failed(lines, "macro legality", "no macro in the design")
     assert failed(lines, "supplies", "no power or ground pin in the design")
+
+
+def test_routed_partition_over_target_fails():
+    # Fill and decap fill the rows after routing. Counted, they would put the
+    # partition at 94.5%.
+    lefs = [os.path.join(KIT_LEF, name) for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef")]
+    status, lines = run_check(os.path.join(CASES, "floorplan_routed_part.def"),
+                              os.path.join(CASES, "floorplan_routed_part.mk"), lefs, ["--util-max", "54"])
+    assert status == 1, lines
+    assert failed(lines, "utilization", "58.1% of the core (cells, taps and macros), target 54%, bound 54%")
+    assert any(line.startswith("NOTE utilization: 56.9% of the core less macros") for line in lines)

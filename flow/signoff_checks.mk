@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECK_OUT = build/checks
+CHECK_PART_FINAL ?= build/kdm_part_back/results/asap7/kdm_part/base
+CHECK_TOP_FINAL ?= build/kdm_top_back/results/asap7/kdm_top/base
+CHECK_SIGNOFF ?= build/signoff
+
+.PHONY: flat-timing flat-timing-negative vt-share ir-sum routed-floorplan-check own-checks-selftest
+
+# LIBRARIES
+# The flow's slow and fast cell lists, with the SRAM views, which exist at
+# one corner only.
+check_platform_list = $(shell $(MAKE) -s --no-print-directory -f $(CHECK_FLOW_HOME)/Makefile \
+	FLOW_HOME=$(CHECK_FLOW_HOME) DESIGN_CONFIG=flow/kdm_part/config.mk print-$(1) | sed 's/^$(1): //')
+CHECK_SRAM_LIBS = build/platform/asap7/lib/NLDM/fakeram7_128x64.lib build/platform/asap7/lib/NLDM/fakeram7_64x28.lib
+CHECK_LIBS_SS = $(call check_platform_list,WC_NLDM_LIB_FILES) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_FF = $(call check_platform_list,BC_NLDM_LIB_FILES) $(CHECK_SRAM_LIBS)
+
+# FLAT TIMING
+# One sta session per mode and corner, each about 14 GB for the eight
+# partitions, so flat-timing runs them one after another. Setup is judged at
+# SS, hold at SS and FF.
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+.PHONY: $(FLAT_RUNS)
+
+flat_word = $(word $(1),$(subst -, ,$*))
+flat_folder = $(CHECK_OUT)/flat
+flat_session = set -o pipefail; mkdir -p $(flat_folder); \
+	KDM_FLAT_SDC=$(1) KDM_FLAT_MODE=$(call flat_word,1) KDM_FLAT_CORNER=$(call flat_word,2) \
+	KDM_FLAT_TOP_NETLIST=$(CHECK_TOP_FINAL)/6_final.v KDM_FLAT_TOP_SPEF=$(CHECK_TOP_FINAL)/6_final.spef \
+	KDM_FLAT_PART_NETLIST=$(CHECK_PART_FINAL)/6_final.v KDM_FLAT_PART_SPEF=$(CHECK_PART_FINAL)/6_final.spef \
+	KDM_FLAT_LIBS="$(CHECK_LIBS_$(call flat_word,2))" KDM_FLAT_OUT=$(flat_folder) \
+	nice -n 10 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+$(FLAT_RUNS): flat-timing-%:
+	$(call flat_session,constraints/kdm_top.$(call flat_word,1).sdc) 2>&1 \
+		| tee $(flat_folder)/$*.log | grep -E '^(PASS|FAIL|Error|flat_timing:)'
+
+flat-timing:
+	status=0; for run in $(FLAT_RUNS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || status=1; \
+	done; exit $$status
+
+# The routed design against an SDC with 600 ps more setup uncertainty. The
+# target passes only if the script reports the setup failure.
+flat-timing-negative: flat_word = $(word $(1),func SS)
+flat-timing-negative: flat_folder = $(CHECK_OUT)/flat_negative
+flat-timing-negative:
+	$(call flat_session,tests/cases/flat_timing_tight.sdc) > $(flat_folder)/func-SS.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL) flat_timing' $(flat_folder)/func-SS.log; \
+		test $$status -eq 1 && grep -q '^FAIL flat_timing: setup:' $(flat_folder)/func-SS.log
+
+# SLVT SHARE
+vt-share:
+	set -o pipefail; mkdir -p $(CHECK_OUT); \
+	$(PYTHON) scripts/vt_share.py $(CHECK_PART_FINAL)/6_final.v --top $(CHECK_TOP_FINAL)/6_final.v \
+		| tee $(CHECK_OUT)/vt_share.log
+
+# IR DROP OVER BOTH LEVELS
+# From the whole signoff runs of each level.
+ir-sum:
+	set -o pipefail; mkdir -p $(CHECK_OUT); \
+	$(PYTHON) scripts/ir_sum.py --partition $(CHECK_SIGNOFF)/kdm_part/report.json \
+		--top $(CHECK_SIGNOFF)/kdm_top/report.json | tee $(CHECK_OUT)/ir_sum.log
+
+# UTILIZATION AND CHANNELS AFTER ROUTING
+# The outline was sized for 54% of the core (cells, taps and macros) after
+# routing, so the routed partition is held to that instead of the placement
+# bound.
+routed-floorplan-check:
+	set -o pipefail; mkdir -p $(CHECK_OUT); \
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_PART_FINAL)/6_final.odb --level kdm_part --util-max 54 \
+		| tee $(CHECK_OUT)/floorplan_kdm_part.log; \
+	part=$$?; \
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_TOP_FINAL)/6_final.odb --level kdm_top \
+		| tee $(CHECK_OUT)/floorplan_kdm_top.log; \
+	top=$$?; test $$part -eq 0 && test $$top -eq 0
+
+# NEGATIVE CASES
+# Each script against small inputs on which it must fail, and the inputs on
+# which it must pass.
+own-checks-selftest:
+	$(PYTHON) -m pytest -q tests/scripts/test_flat_timing.py tests/scripts/test_vt_share.py \
+		tests/scripts/test_ir_sum.py tests/scripts/test_check_floorplan.py
