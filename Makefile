@@ -63,12 +63,15 @@ part-views-placed: part-place
 top-place: part-views
 	$(TOP_MAKE) KDM_PART_VIEWS=$(abspath $(PART_VIEWS_DIR)) top-place top-place-timing
 
-# Every netlist and view of both levels that the flow has written so far
+# Every netlist, view and layout of both levels that the flow has written so far
+PART_BACK_RESULTS = build/kdm_part_back/results/asap7/kdm_part/base
+TOP_BACK_RESULTS = build/kdm_top_back/results/asap7/kdm_top/base
 withdrawn-check:
 	$(PART_MAKE) part-check-withdrawn
 	$(PYTHON) scripts/check_withdrawn_macro.py $(TOP_RESULTS)/1_2_yosys.v \
-		build/kdm_part/results/asap7/kdm_part/base/kdm_part.lef \
-		$(wildcard build/kdm_part/results/asap7/kdm_part/base/kdm_part_*.lib)
+		$(wildcard $(PART_VIEWS_DIR)/kdm_part.lef $(PART_VIEWS_DIR)/kdm_part_*.lib \
+		$(PART_BACK_RESULTS)/6_final.v $(PART_BACK_RESULTS)/6_final.def $(PART_BACK_RESULTS)/6_final.gds \
+		$(TOP_BACK_RESULTS)/6_final.v $(TOP_BACK_RESULTS)/6_final.def $(TOP_BACK_RESULTS)/6_final.gds)
 
 # The partition's chains are stitched on a copy of the placed database, the
 # first step of its back end.
@@ -89,5 +92,49 @@ early:
 	$(SIGNOFF) run signoff/kdm_top.toml --early build/kdm_top/results/asap7/kdm_top/base/3_place.odb \
 		-D part_views=$(PART_VIEWS_DIR) --out build/signoff/kdm_top.early
 
+# BACK END AND HAND-OFF VIEWS
+# Both levels to GDS, the top on the routed partition's views. build/handoff
+# then holds each level's GDS, LEF (partition), Liberty at SS, TT and FF
+# (partition), netlist, SPEF and the SDC of both modes.
+TOP_BACK_MAKE = $(MAKE) --no-print-directory -f flow/kdm_top/back.mk
+
+part-gds: part-place
+	$(PART_BACK_MAKE) part-gds
+
+top-gds: top-place
+	$(TOP_BACK_MAKE) KDM_PART_VIEWS=$(abspath $(PART_VIEWS_DIR)) top-gds
+
+views: top-gds
+	$(PART_BACK_MAKE) part-handoff
+	$(TOP_BACK_MAKE) KDM_PART_VIEWS=$(abspath $(PART_VIEWS_DIR)) top-handoff
+
+# SIGN-OFF
+# Every check of the signoff command on both levels in both modes, then the
+# project's own checks. Each runs even when one before it has failed, and
+# the last line counts the failures.
+SIGNOFF_STEPS = signoff-part signoff-top withdrawn-check routed-floorplan-check vt-share ir-sum \
+	flat-timing scan-shift-part scan-shift-top four-state own-negative
+.PHONY: signoff-part signoff-top own-negative $(SIGNOFF_STEPS)
+
+signoff: views
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
+	done; echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
+
+signoff-part:
+	$(SIGNOFF) run signoff/kdm_part.toml -j 8 --out build/signoff/kdm_part
+
+signoff-top:
+	$(SIGNOFF) run signoff/kdm_top.toml -j 8 -D part_views=$(PART_VIEWS_DIR) --out build/signoff/kdm_top
+
+# Each own check is seen to fail on a bad input.
+own-negative: scan-shift-part-broken scan-shift-selftest four-state-selftest own-checks-selftest \
+	flat-timing-negative
+
 clean:
 	rm -rf build/*
+
+# OWN CHECKS
+include flow/checks.mk
+include flow/signoff_checks.mk

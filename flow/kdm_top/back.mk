@@ -46,10 +46,11 @@ top-cts: $(BACK_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
 TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER
 
 $(BACK_KEYS)/grt.key: FORCE
-	@$(call back_key,/dev/null,$(TOP_GRT_VARS))
+	@$(call back_key,$(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))
 
 $(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb $(BACK_KEYS)/grt.key
 	$(BACK_ORFS) do-5_1_grt
