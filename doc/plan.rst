@@ -1199,11 +1199,38 @@ cycle that each module sees.
    * - kdm_gearbox
      - no flush in a cycle with an input word, never more than 128 bits held
 
-The project's own scripts will cover scan shift through each chain, a
-four-state Icarus run with no control output unknown after reset, flat timing
-across the levels and the sum of both levels' IR drop. None of them is written
-yet. scripts/check_floorplan.py holds each placed level to its floorplan
-targets (utilization, pin sides and order, macro orientation and keep-outs,
-port registers, channel width, routing layers and scan chains). CI runs it on
-the placed partition (``make floorplan-check``), and the top's flow runs it on
-the placed top.
+The project's own scripts cover what the signoff command does not measure.
+``make signoff`` runs each of them after the signoff runs of both levels, and
+each is seen to fail once on a bad input (``make own-negative``). How they work
+and what they leave out is in the notes on the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - What it shows
+   * - ``make scan-shift-part``, ``scan-shift-top``
+     - every chain of each level, traced through the netlist, shifts a random
+       pattern from its scan_in to its scan_out with its own length and
+       inversion, and every scan flop lies on a chain
+   * - ``make four-state``
+     - in an Icarus run of the RTL, in_ready, out_valid and reg_ack are never
+       unknown after both resets end
+   * - ``make flat-timing``
+     - setup at SS and hold at SS and FF, func and shift, across the top and
+       eight copies of the routed partition with their own parasitics
+   * - ``make vt-share``
+     - SLVT cells at most 28% of each level's cells and of both together
+   * - ``make ir-sum``
+     - the partition's and the top's static drop added per rail, at most 2.5%
+   * - ``make routed-floorplan-check``
+     - the routed partition's utilization against 54%, the top's channels no
+       wider than 12 um, pin sides and order, macro orientation and keep-outs,
+       routing layers and scan chains
+   * - ``make withdrawn-check``
+     - no 256x64 macro in any netlist, view or layout of either level
+
+scripts/check_floorplan.py also holds each placed level to its floorplan
+targets. CI runs it on the placed and stitched partition
+(``make floorplan-check``) and on the placed top.

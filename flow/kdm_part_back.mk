@@ -22,7 +22,7 @@ back_key = set -e; mkdir -p $(BACK_KEYS); \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 
 .PHONY: part-stitch part-cts part-grt part-route part-final part-gds part-views part-views-placed \
-	part-handoff FORCE
+	part-rebank part-handoff FORCE
 
 # SCAN CHAINS
 $(BACK_KEYS)/stitch.key: FORCE
@@ -144,6 +144,17 @@ $(PLACED_VIEWS)/kdm_part.lef: $(PLACED_VIEWS)/kdm_part_slow.lib
 
 part-views-placed: $(foreach corner,$(PART_VIEW_CORNERS),$(PLACED_VIEWS)/kdm_part_$(corner).lib) \
 	$(PLACED_VIEWS)/kdm_part.lef
+
+# STAGING READ PATHS
+# The rebank's record quotes these paths from the routed partition.
+part-rebank: $(BACK_RESULTS)/6_final.odb
+	mkdir -p $(BACK_REPORTS)
+	KDM_ODB=$< KDM_SPEF=$(BACK_RESULTS)/6_final.spef KDM_SDC=$(SDC_FILE) \
+	KDM_LIBS="$(call platform_value,WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" \
+	KDM_REPORT=$(BACK_REPORTS)/rebank_paths.txt \
+		openroad -exit -no_init $(PART_DIR)/rebank_paths.tcl > $(BACK_LOGS)/rebank_paths.log 2>&1 \
+		|| { tail -20 $(BACK_LOGS)/rebank_paths.log; exit 1; }
+	grep -E '^cycle|slack' $(BACK_REPORTS)/rebank_paths.txt
 
 # HAND-OFF
 # GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both

@@ -410,4 +410,34 @@ module kdm_top (
     .out_data  (out_data)
   );
 
+  // ASSERTIONS
+  // The lane clock gates are held open during a partition's reset, so every lane
+  // amplitude register takes it. After a reset of at least the partition's minimum
+  // of 4 cycles, amp_data stays zero until the first step has passed the
+  // partition's three registers. The gather masks these cycles, so a lane register
+  // that missed its reset shows only here.
+  logic [7:0] reset_held_1 = '0;       // partition reset in the cycles before
+  logic [7:0] reset_held_2 = '0;
+  logic [7:0] reset_held_3 = '0;
+  logic [7:0] amp_quiet = '0;          // full partition reset seen and no step since
+  logic [7:0] amp_quiet_1 = '0;
+  logic [7:0] amp_quiet_2 = '0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held_1 <= ~leg_reset_n;
+    reset_held_2 <= reset_held_1 & ~leg_reset_n;
+    reset_held_3 <= reset_held_2 & ~leg_reset_n;
+    amp_quiet <= (reset_held_3 & ~leg_reset_n) | (amp_quiet & ~leg_step);
+    amp_quiet_1 <= amp_quiet;
+    amp_quiet_2 <= amp_quiet_1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (amp_quiet_2[p]) begin
+        assert (amp_data[16 * p +: 16] == '0) else $error("partition %0d amplitudes not zero after its reset", p);
+      end
+    end
+  end
+
 endmodule

@@ -1163,6 +1163,41 @@ module kdm_tb;
     end
   endtask
 
+  // Widths of 2^15 and more for class 0. Over j = 0 to 15 the start range r = width x 2^4
+  // takes every Booth digit pattern that a start range can have, in every digit position.
+  function automatic int booth_width(int j);
+    int width;
+    width = 1 << 15;
+    for (int n = 0; n < 15; n++)
+      if (j[(n + 3) % 4])
+        width |= 1 << n;
+    return width;
+  endfunction
+
+  // Blocks of class 0 whose start code value lies one unit below its last first-step
+  // boundary (first group) or on it (second group), with random bits below.
+  task automatic queue_boundary_blocks(config_t cfg);
+    block_record_t record;
+    logic [19:0] range_value;
+    logic [19:0] boundary;
+    logic [19:0] code_value;
+    logic [159:0] value;
+    int shift;
+    int last_cumulative;
+    source_list.delete();
+    record = select_block('0, cfg);
+    shift = MANTISSA_BITS - bit_length(record.width);
+    range_value = {3'b0, record.width} << shift;
+    last_cumulative = count_of(record.counts, 0) + count_of(record.counts, 1) + count_of(record.counts, 2);
+    boundary = 20'((64'(range_value) * 64'(reciprocal(BLOCK_LENGTH)) * 64'(last_cumulative)) >> FRACTION_BITS);
+    for (int block = 0; block < 2 * GROUP_BLOCKS; block++) begin
+      code_value = (block < GROUP_BLOCKS) ? boundary - 20'd1 : boundary;
+      value = {next_random(test_state)[31:0], next_random(test_state), next_random(test_state)} >> (16 + shift);
+      value = value | (160'(code_value) << (RESIDUAL_BITS - shift));
+      source_list.push_back(value);
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     load_config(default_config, 32'h0);
@@ -1782,6 +1817,25 @@ module kdm_tb;
       queue_extreme_blocks(cfg, 3 * GROUP_BLOCKS);
       set_source(SOURCE_DUTY, 3 * GROUP_WORDS + 2);
       source_duty = 85;
+      start_run();
+      wait_source_done();
+      drain_run();
+    end
+
+    // class 0 at 2^15 and more, rewritten 16 times, with the start code value at a boundary
+    for (int c = 0; c < CLASS_COUNT; c++)
+      widths[c] = 0;
+    widths[0] = booth_width(0);
+    widths[1] = 65535 - widths[0];
+    widths[63] = 1;
+    words[0] = pack_counts(24, 24, 24, 24);
+    cfg = config_from_widths(widths, words);
+    load_config(cfg, 32'h0);
+    for (int j = 0; j < 16; j++) begin
+      if (j > 0)
+        reg_write_word(class_address(1), 32'(booth_width(j)));
+      queue_boundary_blocks(reference_config);
+      set_source(SOURCE_FULL, 2 * GROUP_WORDS);
       start_run();
       wait_source_done();
       drain_run();

@@ -45,9 +45,15 @@ $(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb $(BACK_KEYS)/cts.key
 top-cts: $(BACK_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
+# With the derate on M6 and M7 lowered to 5% (grt_pre.tcl), the trial route
+# still ended with an overflow of one track in a dozen gcells of one row
+# above partition 3, where the partitions' M6 straps leave three tracks a
+# gcell, while M6 was 8% used. Detailed routing takes that up, so the top
+# routes with -allow_congestion and ten rounds instead of thirty.
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
-TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER GLOBAL_ROUTE_ARGS
 
 $(BACK_KEYS)/grt.key: FORCE
 	@$(call back_key,$(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))
