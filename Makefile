@@ -64,7 +64,7 @@ top-place: part-views
 	$(TOP_MAKE) KDM_PART_VIEWS=$(abspath $(PART_VIEWS_DIR)) top-place top-place-timing
 
 # Every netlist, view and layout of both levels that the flow has written so far
-PART_BACK_RESULTS = build/kdm_part_back/results/asap7/kdm_part/base
+PART_BACK_RESULTS = build/kdm_part_eco/results/asap7/kdm_part/base
 TOP_BACK_RESULTS = build/kdm_top_back/results/asap7/kdm_top/base
 withdrawn-check:
 	$(PART_MAKE) part-check-withdrawn

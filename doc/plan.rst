@@ -814,9 +814,10 @@ west to east.
 Floorplan
 =========
 
-The die is 2:1 with its long edge south. The outline below is the current
-one, sized from the first synthesis, and it is not yet frozen. The RTL freeze,
-at which it becomes a target, comes after the first routed pass.
+The die is 2:1 with its long edge south. The first routed pass (run p07 of
+the partition, t02 of the top) was built on the outline below, which was sized
+from the first synthesis. The outline frozen with the RTL is derived from that
+routed partition in section Frozen outline.
 
 * The eight partitions stand in one row, partition p the p-th from the west,
   and each sits over its 16 bits of out_data.
@@ -866,6 +867,52 @@ in nm:
 Partition p stands at x = 4.32 + 90.72 p um, y = 24.84 um, unrotated, and the
 strip's rows stop 1.08 um below it, clear of its pins. The die is
 730.08 x 365.04 um.
+
+Frozen outline
+--------------
+
+The routed partition of run p07 holds 12,936 um2 of standard cells (hold and
+repair buffers and the clock tree included, fill and decap left out),
+123 um2 of tap cells and 1,532 um2 of macros, 14,591 um2 in all. That is
+50.7% of the present core of 28,796 um2. At 54% it needs 27,020 um2 of core.
+With the same margins and h = 4w - 7, the width solves
+(w - 1.08)(4w - 8.62) = 27,020 to w = 83.83 um. On the 0.432 um and 1.08 um
+grids this gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Frozen (54%)
+     - Built in p07 and t02
+   * - partition die
+     - 83.808 x 328.32 um
+     - 86.4 x 339.12 um
+   * - partition core
+     - 0.54, 1.08 to 83.268, 327.78 um
+     - 0.54, 1.08 to 85.86, 338.58 um
+   * - partition utilization
+     - 54.0% (27,027 um2 of core)
+     - 50.7%
+   * - partition pitch and channel
+     - 88.128 um, 4.32 um
+     - 90.72 um, 4.32 um
+   * - top die
+     - 709.344 x 354.672 um
+     - 730.08 x 365.04 um
+   * - top core
+     - 0.432, 0.54 to 708.912, 354.132 um
+     - 0.432, 0.54 to 729.648, 364.5 um
+   * - strip height
+     - 25.11 um
+     - 24.84 um
+
+The die follows from the partition by the rules of section Die. The next pass
+builds on the frozen outline. It also leaves one row of space between the
+stacked staging macros, whose abutting edges gave the only three detailed
+routing violations of p07 (M4 spacing at a read_data pin beside the next
+macro).
 
 Pins
 ----

@@ -22,7 +22,7 @@ back_key = set -e; mkdir -p $(BACK_KEYS); \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 
 .PHONY: part-stitch part-cts part-grt part-route part-final part-gds part-views part-views-placed \
-	part-rebank part-handoff FORCE
+	part-rebank part-eco part-handoff FORCE
 
 # SCAN CHAINS
 $(BACK_KEYS)/stitch.key: FORCE
@@ -92,7 +92,34 @@ $(BACK_RESULTS)/6_final.gds: $(BACK_RESULTS)/6_final.odb
 	$(BACK_ORFS) do-gds
 
 part-final: $(BACK_RESULTS)/6_final.odb
-part-gds: $(BACK_RESULTS)/6_final.gds
+
+# ECO
+# The last violations that signoff found on the routed partition are mended
+# on 5_route.odb in a work area of its own (eco.tcl), with the parasitics
+# of the final report. The final report and GDS are then ORFS's own steps.
+ECO_WORK = $(KDM_ROOT)/build/kdm_part_eco
+ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(ECO_WORK)
+
+$(BACK_KEYS)/eco.key: FORCE
+	@$(call back_key,$(PART_DIR)/eco.tcl,)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(PART_DIR)/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	grep -E 'FLW-098|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+part-eco: $(ECO_RESULTS)/6_final.odb
+part-gds: $(ECO_RESULTS)/6_final.gds
 
 # VIEWS
 # Liberty at each corner in a session of its own, the abstract with the slow
@@ -108,23 +135,23 @@ platform_value = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefil
 $(BACK_KEYS)/views.key: FORCE
 	@$(call back_key,$(PART_DIR)/views.tcl $(SDC_FILE),)
 
-$(BACK_RESULTS)/kdm_part_%.lib: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/views.key
+$(ECO_RESULTS)/kdm_part_%.lib: $(ECO_RESULTS)/6_final.odb $(BACK_KEYS)/views.key
 	KDM_VIEW_CORNER=$* KDM_VIEW_ODB=$< KDM_VIEW_SDC=$(SDC_FILE) KDM_VIEW_TREE=1 \
-	KDM_VIEW_SPEF=$(BACK_RESULTS)/6_final.spef \
+	KDM_VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
 	KDM_VIEW_LIBS="$(call platform_value,$(PART_VIEW_CORNER_LIBS_$*)) $(ADDITIONAL_LIBS)" \
-	KDM_VIEW_DIR=$(BACK_RESULTS) KDM_VIEW_LEF=$(if $(filter slow,$*),1,0) \
+	KDM_VIEW_DIR=$(ECO_RESULTS) KDM_VIEW_LEF=$(if $(filter slow,$*),1,0) \
 		nice -n 10 openroad -exit -no_init -threads $(ORFS_CORES) $(PART_DIR)/views.tcl \
-		> $(BACK_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACK_LOGS)/views_$*.log; exit 1; }
-	grep -E 'worst slack' $(BACK_LOGS)/views_$*.log
+		> $(ECO_LOGS)/views_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/views_$*.log; exit 1; }
+	grep -E 'worst slack' $(ECO_LOGS)/views_$*.log
 
-$(BACK_RESULTS)/kdm_part.lef: $(BACK_RESULTS)/kdm_part_slow.lib
+$(ECO_RESULTS)/kdm_part.lef: $(ECO_RESULTS)/kdm_part_slow.lib
 
-PART_VIEW_FILES = $(foreach corner,$(PART_VIEW_CORNERS),$(BACK_RESULTS)/kdm_part_$(corner).lib) \
-	$(BACK_RESULTS)/kdm_part.lef
+PART_VIEW_FILES = $(foreach corner,$(PART_VIEW_CORNERS),$(ECO_RESULTS)/kdm_part_$(corner).lib) \
+	$(ECO_RESULTS)/kdm_part.lef
 
-part-views: $(PART_VIEW_FILES) $(BACK_RESULTS)/6_final.gds
+part-views: $(PART_VIEW_FILES) $(ECO_RESULTS)/6_final.gds
 	cp $(PART_VIEW_FILES) $(PART_RESULTS)/
-	cp $(BACK_RESULTS)/6_final.gds $(PART_RESULTS)/kdm_part.gds
+	cp $(ECO_RESULTS)/6_final.gds $(PART_RESULTS)/kdm_part.gds
 
 # VIEWS OF THE PLACED PARTITION
 # With an ideal clock and placement parasitics, for a top that is placed
@@ -147,9 +174,9 @@ part-views-placed: $(foreach corner,$(PART_VIEW_CORNERS),$(PLACED_VIEWS)/kdm_par
 
 # STAGING READ PATHS
 # The rebank's record quotes these paths from the routed partition.
-part-rebank: $(BACK_RESULTS)/6_final.odb
+part-rebank: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(BACK_REPORTS)
-	KDM_ODB=$< KDM_SPEF=$(BACK_RESULTS)/6_final.spef KDM_SDC=$(SDC_FILE) \
+	KDM_ODB=$< KDM_SPEF=$(ECO_RESULTS)/6_final.spef KDM_SDC=$(SDC_FILE) \
 	KDM_LIBS="$(call platform_value,WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" \
 	KDM_REPORT=$(BACK_REPORTS)/rebank_paths.txt \
 		openroad -exit -no_init $(PART_DIR)/rebank_paths.tcl > $(BACK_LOGS)/rebank_paths.log 2>&1 \
@@ -161,8 +188,8 @@ part-rebank: $(BACK_RESULTS)/6_final.odb
 # modes
 part-handoff: part-gds part-views
 	mkdir -p $(HANDOFF)
-	cp $(BACK_RESULTS)/6_final.gds $(HANDOFF)/kdm_part.gds
-	cp $(BACK_RESULTS)/6_final.v $(HANDOFF)/kdm_part.v
-	cp $(BACK_RESULTS)/6_final.spef $(HANDOFF)/kdm_part.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/kdm_part.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/kdm_part.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/kdm_part.spef
 	cp $(PART_VIEW_FILES) $(HANDOFF)/
 	cp $(KDM_ROOT)/constraints/kdm_part.func.sdc $(KDM_ROOT)/constraints/kdm_part.shift.sdc $(HANDOFF)/

@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_OUT = build/checks
-CHECK_PART_FINAL ?= build/kdm_part_back/results/asap7/kdm_part/base
+CHECK_PART_FINAL ?= build/kdm_part_eco/results/asap7/kdm_part/base
 CHECK_TOP_FINAL ?= build/kdm_top_back/results/asap7/kdm_top/base
 CHECK_SIGNOFF ?= build/signoff
 

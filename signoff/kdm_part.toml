@@ -3,8 +3,8 @@ design = "designs/kdm_part.json"
 
 [files]
 synth = "build/kdm_part/results/asap7/kdm_part/base/1_2_yosys.v"
-odb = "build/kdm_part_back/results/asap7/kdm_part/base/6_final.odb"
-gds = "build/kdm_part_back/results/asap7/kdm_part/base/6_final.gds"
+odb = "build/kdm_part_eco/results/asap7/kdm_part/base/6_final.odb"
+gds = "build/kdm_part_eco/results/asap7/kdm_part/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -37,8 +37,8 @@ foreach {stage from to} [list \
   puts $channel "\n$stage"
   close $channel
   if { $from eq {} } {
-    tee -file $report -append -quiet { report_checks -path_delay max -to $to -format full_clock_expanded -digits 1 }
+    report_checks -path_delay max -to $to -format full_clock_expanded -digits 1 >> $report
   } else {
-    tee -file $report -append -quiet { report_checks -path_delay max -from $from -to $to -format full_clock_expanded -digits 1 }
+    report_checks -path_delay max -from $from -to $to -format full_clock_expanded -digits 1 >> $report
   }
 }

@@ -49,11 +49,16 @@ top-cts: $(BACK_RESULTS)/4_cts.odb
 # still ended with an overflow of one track in a dozen gcells of one row
 # above partition 3, where the partitions' M6 straps leave three tracks a
 # gcell, while M6 was 8% used. Detailed routing takes that up, so the top
-# routes with -allow_congestion and ten rounds instead of thirty.
+# routes with -allow_congestion and ten rounds instead of thirty. With the
+# overflow left in, the incremental route after the stage's repair ran for
+# over 20 minutes without an end, so the top skips that repair; timing is
+# judged after detailed routing and mended by ECO.
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER GLOBAL_ROUTE_ARGS
+export SKIP_INCREMENTAL_REPAIR = 1
+TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
+	SKIP_INCREMENTAL_REPAIR
 
 $(BACK_KEYS)/grt.key: FORCE
 	@$(call back_key,$(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))
