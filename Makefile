@@ -87,7 +87,8 @@ top-floorplan-check:
 
 # CONSTRAINTS BEFORE ROUTING
 early:
-	$(SIGNOFF) run signoff/kdm_part.toml --early build/kdm_part/results/asap7/kdm_part/base/3_place.odb \
+	$(PART_BACK_MAKE) part-stitch
+	$(SIGNOFF) run signoff/kdm_part.toml --early build/kdm_part_back/results/asap7/kdm_part/base/3_place.odb \
 		--out build/signoff/kdm_part.early
 	$(SIGNOFF) run signoff/kdm_top.toml --early build/kdm_top/results/asap7/kdm_top/base/3_place.odb \
 		-D part_views=$(PART_VIEWS_DIR) --out build/signoff/kdm_top.early

@@ -154,11 +154,11 @@ part-views: $(PART_VIEW_FILES) $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.gds $(PART_RESULTS)/kdm_part.gds
 
 # VIEWS OF THE PLACED PARTITION
-# With an ideal clock and placement parasitics, for a top that is placed
-# before the partition is routed (CI)
+# From the stitched partition with an ideal clock and placement parasitics,
+# for a top that is placed before the partition is routed (CI)
 PLACED_VIEWS = $(KDM_ROOT)/build/kdm_part/placed_views
 
-$(PLACED_VIEWS)/kdm_part_%.lib: $(PART_RESULTS)/3_place.odb $(BACK_KEYS)/views.key
+$(PLACED_VIEWS)/kdm_part_%.lib: $(BACK_RESULTS)/3_place.odb $(BACK_KEYS)/views.key
 	mkdir -p $(PLACED_VIEWS)
 	KDM_VIEW_CORNER=$* KDM_VIEW_ODB=$< KDM_VIEW_SDC=$(SDC_FILE) KDM_VIEW_TREE=0 \
 	KDM_VIEW_LIBS="$(call platform_value,$(PART_VIEW_CORNER_LIBS_$*)) $(ADDITIONAL_LIBS)" \

@@ -78,7 +78,16 @@ check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # Every net on a new, resized or moved cell loses its wires, so that the
-# detailed router routes it afresh from the incremental global route.
+# detailed router routes it afresh from the incremental global route. A
+# first try that rerouted only those nets stopped in detailed routing with
+# DRT-1231 (no access point on a flop's SI pin beside a new hold buffer,
+# blocked by the old wires of its neighbours), so the nets of every cell
+# within 2 um of a changed one are routed again as well. Changed cells are
+# binned on a 5 um grid to find their neighbours.
+set bin_size [expr { 5 * [$block getDbUnitsPerMicron] }]
+set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+set changed_bins {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] } {
@@ -87,9 +96,33 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  dict set changed $name 1
+  set box [$inst getBBox]
+  for { set x [expr { ([$box xMin] - $reach) / $bin_size }] } \
+      { $x <= ([$box xMax] + $reach) / $bin_size } { incr x } {
+    for { set y [expr { ([$box yMin] - $reach) / $bin_size }] } \
+        { $y <= ([$box yMax] + $reach) / $bin_size } { incr y } {
+      dict set changed_bins "$x,$y" 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { (([$box xMin] + [$box xMax]) / 2) / $bin_size }]
+  set y [expr { (([$box yMin] + [$box yMax]) / 2) / $bin_size }]
+  if { ![dict exists $changed_bins "$x,$y"] } {
+    continue
+  }
+  set own [dict exists $changed [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { $own || [$net getSigType] ne "CLOCK" } {
       dict set touched [$net getName] $net
     }
   }

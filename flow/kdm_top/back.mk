@@ -57,8 +57,13 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The kit has no antenna rules and the platform no diode cell. Antenna
+# repair after the congested global route left the router without routes
+# (EST-0005 at the next estimate_parasitics), so the top skips it.
+export SKIP_ANTENNA_REPAIR = 1
 TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-	SKIP_INCREMENTAL_REPAIR
+	SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR
 
 $(BACK_KEYS)/grt.key: FORCE
 	@$(call back_key,$(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))

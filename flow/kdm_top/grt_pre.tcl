@@ -6,3 +6,13 @@
 # was 8% used, so M6 and M7 keep a 5% derate.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# ORFS ends its incremental routes after repair without -allow_congestion,
+# and global_route sets the flag afresh on every call, so the stage would
+# stop on the overflow that the first route left. Every call here allows it.
+if { [info commands kdm_global_route_stock] eq "" } {
+  rename global_route kdm_global_route_stock
+  proc global_route { args } {
+    kdm_global_route_stock -allow_congestion {*}$args
+  }
+}
