@@ -113,9 +113,9 @@ views: top-gds
 # Every check of the signoff command on both levels in both modes, then the
 # project's own checks. Each runs even when one before it has failed, and
 # the last line counts the failures.
-SIGNOFF_STEPS = signoff-part signoff-top withdrawn-check routed-floorplan-check vt-share ir-sum \
+SIGNOFF_STEPS = signoff-part top-bumps signoff-top withdrawn-check routed-floorplan-check vt-share ir-sum \
 	flat-timing scan-shift-part scan-shift-top four-state own-negative
-.PHONY: signoff-part signoff-top own-negative $(SIGNOFF_STEPS)
+.PHONY: signoff-part signoff-top top-bumps own-negative $(SIGNOFF_STEPS)
 
 signoff: views
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -123,11 +123,20 @@ signoff: views
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
 	done; echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff-part:
-	$(SIGNOFF) run signoff/kdm_part.toml -j 8 --out build/signoff/kdm_part
+	$(SIGNOFF) run signoff/kdm_part.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/kdm_part
+
+# The top's IR analysis feeds its grid at the bumps' points on the M9
+# straps (signoff/kdm_top.bumps.toml, generated and committed).
+top-bumps:
+	openroad -python -exit signoff/bump_sources.py $(TOP_BACK_RESULTS)/6_final.odb signoff/kdm_top.bumps.toml
 
 signoff-top:
-	$(SIGNOFF) run signoff/kdm_top.toml -j 8 -D part_views=$(PART_VIEWS_DIR) --out build/signoff/kdm_top
+	$(SIGNOFF) run signoff/kdm_top.toml -j 8 -D part_views=$(PART_VIEWS_DIR) $(SIGNOFF_ARGS) \
+		--out build/signoff/kdm_top
 
 # Each own check is seen to fail on a bad input.
 own-negative: scan-shift-part-broken scan-shift-selftest four-state-selftest own-checks-selftest \

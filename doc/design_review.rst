@@ -44,8 +44,9 @@ after the table.
      - model tests/model/test_dr2.py (every boundary against the exact floor,
        the counter-example), ``make arith-check`` (the RTL's reduced quotient
        for every legal state), RTL assertion in kdm_lane (non-zero count), the
-       composition check of every bench run. Stage 1 at SS is timed in the
-       placed runs of kdm_part, whose records are not yet committed.
+       composition check of every bench run. Stage 1 at SS is timed in every
+       placed run since p06 and by signoff on the routed partition (p07,
+       +5.8 ps worst setup at SS).
    * - DR-3
      - Slots started 96 steps apart put the second start on slot 0, which is
        still decoding its first block.
@@ -90,9 +91,10 @@ after the table.
      - The partition's reset is the synchronized core reset or the drain's clear
        pulse, and the lane clock gates are open while it is low.
      - bench runs +test=core_reset (mid-traffic, during a stall and during a
-       drain, from a random start state) and +test=drain (RUN set again). The
-       four-state Icarus run and the case after a scan shift are not yet
-       written.
+       drain, from a random start state) and +test=drain (RUN set again), the
+       kdm_top assertion that a partition's amplitudes stay zero after its
+       reset, and the four-state Icarus run (``make four-state``). A reset
+       after a scan shift is not simulated.
    * - DR-8
      - A stream of 1,000 blocks leaves the last group 24 records short. Stepping
        then stops for good and accepted blocks are never emitted.
@@ -120,8 +122,10 @@ after the table.
        54% routed. Lanes also use the band beside the macro column.
      - first synthesis of kdm_part (its areas size the outline in the
        partition's flow settings), utilization check of
-       scripts/check_floorplan.py on the placed partition in CI, sign-off
-       figures of kdm_part (pending)
+       scripts/check_floorplan.py on the placed partition in CI, and on the
+       routed partition in ``make routed-floorplan-check``: 50.7% after routing
+       (p07), from which the frozen outline is derived for 54% (plan, Frozen
+       outline)
    * - DR-11
      - At about 1.6 W/mm2, one feed point per bump at a 50 um pitch drops 2.7%,
        over the top's 2.0% and the 2.5% total.

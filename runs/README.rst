@@ -112,9 +112,49 @@ in runs/excerpts/.
      - 2,361
      - 16.4% of strip
 
+   * - p07
+     - kdm_part
+     - GDS (signoff FAIL, see record)
+     - +5.8 (signoff, SS)
+     - 0
+     - -2.9 (signoff, FF)
+     - 0
+     - 3 (M4 spacing)
+     - 98,316 (routed)
+     - 12,936
+     - 50.7%
+   * - e01
+     - kdm_part
+     - ECO on p07, GDS
+     - see record
+     - see record
+     - see record
+     - n/a (incremental)
+     - see record
+     - see record
+     - see record
+     - see record
+   * - t02
+     - kdm_top
+     - detailed route
+     - see record
+     - see record
+     - see record
+     - 326 (global route)
+     - see record
+     - see record
+     - see record
+     - see record
+
 Records:
 
 * partition_placement.rst covers p01 to p06: the shared reciprocal, the
   flat mapping of the lanes, and the outline.
 * top_placement.rst covers v01 and t01: the partition's clock tree and views,
   and the top placed on them.
+* partition_back_end.rst covers p07 and e01: stitching, the clock tree and
+  scan_en, routing, the first whole signoff run and the ECO.
+* top_back_end.rst covers the trial runs t02a to t02c and t02: the top's
+  clock tree on the partition's insertion delay and its global route.
+* rebank.rst covers the staging read through the 2:1 pair mux against the
+  3-cycle limit.

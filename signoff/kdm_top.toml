@@ -92,15 +92,20 @@ reason = "read data held in core_clk registers while the acknowledge level is hi
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_part*.u_part/scan_in*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches the chains to scan_in and scan_out, which the RTL leaves unread and tied low"
+reason = "the flow swaps the flops for scan flops and stitches the chains to scan_in and scan_out, which the RTL leaves unread and tied low; the top's chains pass through each partition's scan_in pins"
 
 # STRUCTURE
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register maps bits 31 to 28, so the register port never reads them"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register maps bits 31 to 28, and unused bits read 0 (interface, register map)"
 
 # POWER
 # The bump feed points come from signoff/bump_sources.py in the included file.
