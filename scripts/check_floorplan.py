@@ -398,11 +398,16 @@ def check_supplies(report, block):
                  f"{', '.join(f'{name} {count}' for name, count in worst)}" if offenders else ""))
 
 
+# Hold repair put chains of more than 16 buffers on some shift paths and of
+# more than 8 on some input ports of the routed top, so the searches go deep.
+TRACE_DEPTH = 64
+
+
 def port_register(bterm):
     """Register next to a port, through cells with one load (inputs) or one input (outputs)."""
     net = bterm.getNet()
     outward = bterm.getIoType() == "OUTPUT"
-    for _ in range(8):
+    for _ in range(TRACE_DEPTH):
         if net is None:
             return None
         if outward:
@@ -535,7 +540,7 @@ def clock_root(iterm, depth=0):
 def scan_successors(net, level, depth=0):
     """Scan elements that a net feeds, through buffers and inverters."""
     found = []
-    if net is None or depth > 16:
+    if net is None or depth > TRACE_DEPTH:
         return found
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and re.fullmatch(r"scan_out\[\d+\]", bterm.getName()):

@@ -83,12 +83,11 @@ export PDN_TCL              = $(KDM_TOP_DIR)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(KDM_TOP_DIR)/layer_rc.tcl
 
 # PLACEMENT
-# At 0.55 the strip's logic packed into its middle 300 um, where the
-# broadcast record buses of both legs start and the input bits converge.
-# The routed top of t02 overflowed there on M2 and M4 and detoured clock and
-# data wires over the partitions, which cost up to 180 ps of clock skew at
-# the port registers. At 0.30 the same logic spreads along twice the width.
-export PLACE_DENSITY          = 0.30
+# The routed top of t02 overflowed in the middle of the strip, where its
+# logic packed at this density. Spreading it at 0.30 (t03) lengthened the
+# long horizontal buses and raised the global route's overflow from 326 to
+# 704, so the density stays at 0.55.
+export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(KDM_TOP_DIR)/port_registers.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
