@@ -110,3 +110,58 @@ incremental, then detailed route)::
     [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
     [INFO RSZ-0032] Inserted 411 hold buffers.
     [INFO FLW-0982] eco: 2984 nets to route again
+
+The first detailed route of the ECO stopped in its second round::
+
+    [ERROR DRT-1231] Pin g_lane\[5\].u_lane/input_residual\[124\]$_DFFE_PP_/SI does not have access point
+
+The flop's SI net had a new hold buffer, and the old wires of its
+neighbours left the pin no access. eco.tcl now also routes again the nets of
+every cell within about 5 um of a changed one (50,050 nets in all). The
+detailed route then took 20,737 violations in its first round down to the
+same three M4 spacing violations as p07, with no antenna violation. The
+whole stage took 65 minutes on eight threads.
+
+Signoff of e01
+==============
+
+The whole run of the ECO's layout (``make signoff-part SIGNOFF_ARGS=--record``,
+figures in runs/signoff.csv) passes 22 checks, gate simulation of both
+netlists, equivalence, crossings, DRC and LVS among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - p07
+     - e01
+   * - setup at SS (func)
+     - +5.8 ps
+     - +7.0 ps
+   * - hold at FF
+     - -2.9 ps (1 endpoint)
+     - +8.5 ps
+   * - slew over the Liberty limit
+     - 2 pins (0.3355 ns)
+     - 2 other pins (0.3288 ns, 0.3258 ns)
+   * - scan_out ports without a buffer
+     - 13
+     - 0
+   * - M4 spacing
+     - 3
+     - 3
+   * - VSS drop (limit 0.5%)
+     - 0.510%
+     - 0.510%
+   * - cell area
+     - 12,936 um2
+     - 12,979 um2
+   * - power at full activity
+     - 55.6 mW
+     - 55.6 mW
+
+The partition stays open on its size (82,349 cells against 69,000), the
+three M4 violations, the VSS drop at the table macro and the two slews. The
+views for the top were written from e01, one corner a session, from its
+SPEF: worst setup +7.0 ps and hold +24.9 ps at SS, hold +8.5 ps at FF.
+Not run on e01: a second ECO round for the two slews.

@@ -55,3 +55,69 @@ to change:
 
 t02 then ended global routing with an overflow of 326 (M4 165, M6 83, M2 74)
 at 7.0% use of the resources, and went on to detailed routing.
+
+Detailed routing of t02 took 48 minutes on eight threads and ended with no
+violation (18,046, 4,895, 3,515, 207, 9, 0 over its rounds) and no antenna
+violation.
+
+t03: spreading the strip
+========================
+
+The congestion map of t02 showed the overflow in the middle 300 um of the
+strip, where its logic packed at a placement density of 0.55. t03 placed the
+top at 0.30, which spread the logic from about x = 60 to 600 um. Setup after
+the tree fell from +89.4 to +8.2 ps, and global routing ended worse::
+
+    M2             1027055        275482           26.82%             1 /  0 / 51
+    M4              911006        273439           30.02%             2 /  0 / 231
+    M6             2584570        289171           11.19%             3 /  0 / 419
+    Total         12337961       1117234            9.06%             8 /  0 / 704
+
+The spread logic lengthened the long horizontal buses, so the demand grew
+faster than the room. t03 was stopped at global route and the density went
+back to 0.55. The strip's horizontal capacity for the two legs' broadcast
+record buses (183 bits to four partitions each) is the limit, not the
+packing of its cells.
+
+Signoff of t02
+==============
+
+The whole run of t02 (``make signoff-top``, on the partition's views and GDS
+from e01 and the feed points of signoff/kdm_top.bumps.toml) passes the
+bench, coverage, mutants, gate simulation and the design checks, and fails
+on what the congested routing did to the wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup at SS
+     - -118.6 ps, 80 of 8,947 endpoints (lookup_select to bound_low in the selector)
+   * - hold at SS, TT, FF
+     - -175.8, -173.1, -171.7 ps; 261, 405 and 596 endpoints
+   * - output hold
+     - -12.6 ps at FF on out_data[75]
+   * - slew
+     - 652 pins over 0.32 ns at SS, worst 1.512 ns
+   * - capacitance
+     - 47 pins over 92.16 fF at SS, worst 114.8 fF
+   * - port skew
+     - 180 ps against 57 ps at SS, 57 of 260 port registers
+   * - clock pin slew at TT
+     - 70.1 ps against 60 ps, 7 pins (reset synchronizer)
+   * - static drop
+     - VDD 9.65%, VSS 13.0% against 2.0%, both inside partitions
+
+The worst hold path shows the cause. Its capture register hangs on a leaf of
+the tree whose buffer drives a detoured net (222 ps in one leaf buffer,
+against about 35 ps elsewhere), so its clock arrives 300 ps after the
+launching register's. The slews and the setup misses sit on the same
+detoured nets. The stage's own repair after global routing was skipped, and
+the ECO that repairs the partition has no counterpart at the top yet.
+
+The drop lies inside partitions 4 and 7, at mid-height, with the feed points
+on the M9 straps. The top's grid reaches each partition only through M6 and
+M7 straps at a 11.68 um pitch joined to the partition's 16 M5 pin shapes per
+rail; that path is the first suspect, and was not analysed further in this
+pass.

@@ -92,9 +92,9 @@ reason = "read data held in core_clk registers while the acknowledge level is hi
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_part*.u_part/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches the chains to scan_in and scan_out, which the RTL leaves unread and tied low; the top's chains pass through each partition's scan_in pins"
+reason = "the flow swaps the flops for scan flops and stitches the chains to scan_in and scan_out, which the RTL leaves unread and tied low"
 
 # STRUCTURE
 [[allow]]
