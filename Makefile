@@ -45,14 +45,14 @@ part-place:
 
 # The top is built on the partition's abstract and its Liberty views, written
 # from the routed partition. CI places the top on views of the placed
-# partition instead (PART_VIEWS=placed).
+# partition instead (PART_VIEWS_FROM=placed).
 PART_BACK_MAKE = $(MAKE) --no-print-directory -f flow/kdm_part_back.mk
-PART_VIEWS ?= routed
+PART_VIEWS_FROM ?= routed
 PART_VIEWS_DIR_routed = build/kdm_part/results/asap7/kdm_part/base
 PART_VIEWS_DIR_placed = build/kdm_part/placed_views
-PART_VIEWS_DIR = $(PART_VIEWS_DIR_$(PART_VIEWS))
+PART_VIEWS_DIR = $(PART_VIEWS_DIR_$(PART_VIEWS_FROM))
 
-part-views: part-views-$(PART_VIEWS)
+part-views: part-views-$(PART_VIEWS_FROM)
 
 part-views-routed: part-place
 	$(PART_BACK_MAKE) part-gds part-views

@@ -14,8 +14,12 @@ interface, and the design, floorplan and budgets in the Kahawai-DM plan.
 Views
 =====
 
-The views are written from the routed databases of both levels. None has been
-built yet, because neither level has been routed.
+The views are written from the routed databases of both levels by
+``make views``, which collects them in build/handoff. Each Liberty view is
+written in a session of its own with one corner loaded, from the level's
+extracted parasitics and an SDC without a driving cell on the clock ports.
+The first routed pass (partition e01, top t02) is not signed off, and its
+open items are listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,7 @@ built yet, because neither level has been routed.
      - kdm_top, kdm_part
      - abstract with pins, blockages and supply pins, at the routed outline
    * - Liberty
-     - kdm_top, kdm_part, at the SS and FF corners
+     - kdm_top, kdm_part, at the SS, TT and FF corners
      - timing models of the routed design
    * - netlist
      - kdm_top, kdm_part
@@ -80,8 +84,11 @@ core_clk, core_rst_n and out_valid stand between bits 63 and 64, with core_clk
 on the die's centre line. With the current partition outline the die is
 730.08 x 365.04 um and the south pitch is 2.736 um. The west and east pins are
 on M4 at 0.192 um, within the bottom 24 um of the edge. out_data[2i+1:2i]
-carries lane i. The outline is not yet frozen, and the pin order view gives all
-positions.
+carries lane i. The pin order view gives all positions. The outline is frozen
+with the RTL at 709.344 x 354.672 um (plan, section Frozen outline); the
+figures above are those of the first routed pass, which was built on the
+earlier outline, and the pin order view will be written again from the
+frozen one.
 
 Each data port is registered next to its pins. The block is timed with the
 input and output delays, drivers and loads of the plan (section Timing

@@ -133,14 +133,14 @@ platform_value = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefil
 	DESIGN_CONFIG=$(PART_DIR)/config.mk print-$(1) | sed 's/^$(1): //')
 
 $(BACK_KEYS)/views.key: FORCE
-	@$(call back_key,$(PART_DIR)/views.tcl $(SDC_FILE),)
+	@$(call back_key,$(KDM_ROOT)/flow/scripts/views.tcl $(SDC_FILE),)
 
 $(ECO_RESULTS)/kdm_part_%.lib: $(ECO_RESULTS)/6_final.odb $(BACK_KEYS)/views.key
 	KDM_VIEW_CORNER=$* KDM_VIEW_ODB=$< KDM_VIEW_SDC=$(SDC_FILE) KDM_VIEW_TREE=1 \
 	KDM_VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
 	KDM_VIEW_LIBS="$(call platform_value,$(PART_VIEW_CORNER_LIBS_$*)) $(ADDITIONAL_LIBS)" \
 	KDM_VIEW_DIR=$(ECO_RESULTS) KDM_VIEW_LEF=$(if $(filter slow,$*),1,0) \
-		nice -n 10 openroad -exit -no_init -threads $(ORFS_CORES) $(PART_DIR)/views.tcl \
+		nice -n 10 openroad -exit -no_init -threads $(ORFS_CORES) $(KDM_ROOT)/flow/scripts/views.tcl \
 		> $(ECO_LOGS)/views_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/views_$*.log; exit 1; }
 	grep -E 'worst slack' $(ECO_LOGS)/views_$*.log
 
@@ -163,7 +163,7 @@ $(PLACED_VIEWS)/kdm_part_%.lib: $(BACK_RESULTS)/3_place.odb $(BACK_KEYS)/views.k
 	KDM_VIEW_CORNER=$* KDM_VIEW_ODB=$< KDM_VIEW_SDC=$(SDC_FILE) KDM_VIEW_TREE=0 \
 	KDM_VIEW_LIBS="$(call platform_value,$(PART_VIEW_CORNER_LIBS_$*)) $(ADDITIONAL_LIBS)" \
 	KDM_VIEW_DIR=$(PLACED_VIEWS) KDM_VIEW_LEF=$(if $(filter slow,$*),1,0) \
-		nice -n 10 openroad -exit -no_init -threads $(ORFS_CORES) $(PART_DIR)/views.tcl \
+		nice -n 10 openroad -exit -no_init -threads $(ORFS_CORES) $(KDM_ROOT)/flow/scripts/views.tcl \
 		> $(PLACED_VIEWS)/views_$*.log 2>&1 || { tail -20 $(PLACED_VIEWS)/views_$*.log; exit 1; }
 	grep -E 'worst slack' $(PLACED_VIEWS)/views_$*.log
 

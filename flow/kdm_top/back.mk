@@ -16,7 +16,7 @@ back_key = set -e; mkdir -p $(BACK_KEYS); \
 	{ sha256sum $(1); printf '%s\n' $(foreach var,$(2),'$(var)=$($(var))'); } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-handoff FORCE
+.PHONY: top-cts top-grt top-route top-final top-gds top-views top-handoff FORCE
 
 $(BACK_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.odb
 	mkdir -p $(BACK_RESULTS)
@@ -93,9 +93,39 @@ $(BACK_RESULTS)/6_final.gds: $(BACK_RESULTS)/6_final.odb $(KDM_PART_VIEWS)/kdm_p
 top-final: $(BACK_RESULTS)/6_final.odb
 top-gds: $(BACK_RESULTS)/6_final.gds
 
+# VIEWS
+# Liberty at each corner in a session of its own, on the partition's view of
+# the same corner, and the abstract with the slow one, from the routed top
+# and its SPEF.
+TOP_VIEW_CORNERS = slow fast typ
+TOP_VIEW_CORNER_LIBS_slow = WC_NLDM_LIB_FILES
+TOP_VIEW_CORNER_LIBS_fast = BC_NLDM_LIB_FILES
+TOP_VIEW_CORNER_LIBS_typ = TC_NLDM_LIB_FILES
+BACK_LOGS = $(BACK_WORK)/logs/$(PLATFORM)/kdm_top/base
+top_platform_value = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_DIR)/config.mk print-$(1) | sed 's/^$(1): //')
+
+$(BACK_RESULTS)/kdm_top_%.lib: $(BACK_RESULTS)/6_final.odb $(KDM_ROOT)/flow/scripts/views.tcl $(SDC_FILE)
+	mkdir -p $(BACK_LOGS)
+	KDM_VIEW_CORNER=$* KDM_VIEW_ODB=$< KDM_VIEW_SDC=$(SDC_FILE) KDM_VIEW_TREE=1 \
+	KDM_VIEW_SPEF=$(BACK_RESULTS)/6_final.spef \
+	KDM_VIEW_LIBS="$(call top_platform_value,$(TOP_VIEW_CORNER_LIBS_$*)) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_$*.lib" \
+	KDM_VIEW_DIR=$(BACK_RESULTS) KDM_VIEW_LEF=$(if $(filter slow,$*),1,0) \
+		nice -n 10 openroad -exit -no_init -threads $(ORFS_CORES) $(KDM_ROOT)/flow/scripts/views.tcl \
+		> $(BACK_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACK_LOGS)/views_$*.log; exit 1; }
+	grep -E 'worst slack' $(BACK_LOGS)/views_$*.log
+
+$(BACK_RESULTS)/kdm_top.lef: $(BACK_RESULTS)/kdm_top_slow.lib
+
+TOP_VIEW_FILES = $(foreach corner,$(TOP_VIEW_CORNERS),$(BACK_RESULTS)/kdm_top_$(corner).lib) \
+	$(BACK_RESULTS)/kdm_top.lef
+
+top-views: $(TOP_VIEW_FILES)
+
 # HAND-OFF
-top-handoff: top-gds
+top-handoff: top-gds top-views
 	mkdir -p $(HANDOFF)
+	cp $(TOP_VIEW_FILES) $(HANDOFF)/
 	cp $(BACK_RESULTS)/6_final.gds $(HANDOFF)/kdm_top.gds
 	cp $(BACK_RESULTS)/6_final.v $(HANDOFF)/kdm_top.v
 	cp $(BACK_RESULTS)/6_final.spef $(HANDOFF)/kdm_top.spef

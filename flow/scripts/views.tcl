@@ -1,9 +1,10 @@
-# Usage: KDM_VIEW_CORNER=slow KDM_VIEW_LIBS="..." KDM_VIEW_ODB=4_cts.odb KDM_VIEW_SDC=kdm_part.func.sdc
-#   KDM_VIEW_DIR=out PLATFORM_DIR=... openroad -exit -no_init flow/kdm_part/views.tcl
+# Usage: KDM_VIEW_CORNER=slow KDM_VIEW_LIBS="..." KDM_VIEW_ODB=6_final.odb KDM_VIEW_SDC=LEVEL.func.sdc
+#   KDM_VIEW_DIR=out PLATFORM_DIR=... openroad -exit -no_init flow/scripts/views.tcl
 # One corner a session. With several corners loaded, write_timing_model gives
 # every view the slow corner's clock-to-output, which hides hold at the top.
 set corner $::env(KDM_VIEW_CORNER)
 read_db $::env(KDM_VIEW_ODB)
+set design [[ord::get_db_block] getName]
 foreach lib $::env(KDM_VIEW_LIBS) {
   read_liberty $lib
 }
@@ -28,10 +29,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING VIEW
-write_timing_model -library_name kdm_part_$corner $::env(KDM_VIEW_DIR)/kdm_part_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(KDM_VIEW_DIR)/${design}_$corner.lib
 
 # ABSTRACT
-# The supply pins are the core grid's M5 straps.
+# The supply pins are the top straps of each level's grid (M5 in the
+# partition, M9 at the top).
 if { [info exists ::env(KDM_VIEW_LEF)] && $::env(KDM_VIEW_LEF) } {
-  write_abstract_lef -bloat_occupied_layers $::env(KDM_VIEW_DIR)/kdm_part.lef
+  write_abstract_lef -bloat_occupied_layers $::env(KDM_VIEW_DIR)/$design.lef
 }
