@@ -134,8 +134,10 @@ after the table.
        straps under each pad, M8 and M9 straps of about 1.6 um.
      - signoff power and ir checks of kdm_top with the feed points written by
        signoff/bump_sources.py, the ir check of kdm_part, and a sum of both
-       drops per rail against 2.5% (own script, not yet written). None has run,
-       as there is no routed database yet.
+       drops per rail against 2.5% (``make ir-sum``). First routed pass: the
+       partition drops 0.51% on VSS (e01); the top 9.65% on VDD and 13.0% on
+       VSS (t02), inside the partitions, so the finding's fix is not yet shown
+       to hold; listed open in signoff/pending.
    * - DR-12
      - With staging full, words already in the pin register, leg register,
        gearbox and selector reach full partitions and overwrite unread rows.

@@ -4,10 +4,11 @@ Runs
 
 Every run of the physical flow that decided something is listed here, the
 failed ones too. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5%
-derates and 35 ps setup uncertainty, as the placement summary of the flow
-reports it (ideal clocks before the tree). Hold is the worst hold slack with
-ideal clocks. Area is standard-cell area without macros. Report excerpts lie
-in runs/excerpts/.
+derates and 35 ps setup uncertainty. Up to t01 it is the flow's own figure
+after placement with ideal clocks; for routed runs it is the whole signoff
+run's, with extracted parasitics and the corner named. Area is standard-cell
+area without macros, fill and taps. Report excerpts lie in runs/excerpts/,
+and runs/signoff.csv holds the figures that signoff records.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +115,7 @@ in runs/excerpts/.
 
    * - p07
      - kdm_part
-     - GDS (signoff FAIL, see record)
+     - GDS, whole signoff run
      - +5.8 (signoff, SS)
      - 0
      - -2.9 (signoff, FF)
@@ -125,26 +126,37 @@ in runs/excerpts/.
      - 50.7%
    * - e01
      - kdm_part
-     - ECO on p07, GDS
-     - see record
-     - see record
-     - see record
+     - ECO on p07, GDS, whole signoff run
+     - +7.0 (signoff, SS)
+     - 0
+     - +8.5 (signoff, FF)
      - n/a (incremental)
-     - see record
-     - see record
-     - see record
-     - see record
+     - 3 (M4 spacing)
+     - 98,743 (routed)
+     - 12,979
+     - 50.8%
    * - t02
      - kdm_top
-     - detailed route
-     - see record
-     - see record
-     - see record
+     - GDS, whole signoff run
+     - -118.6 (signoff, SS)
+     - -2,704 (80 endpoints)
+     - -175.8 (signoff, SS), -171.7 (FF)
      - 326 (global route)
-     - see record
-     - see record
-     - see record
-     - see record
+     - 0
+     - 21,353 (routed)
+     - 3,139
+     - 18.5% of strip
+   * - t03
+     - kdm_top
+     - global route, stopped
+     - +8.2 (after tree)
+     - 0
+     - +8.3 (after tree)
+     - 704
+     - not routed
+     - 17,117
+     - n/a
+     - n/a
 
 Records:
 
