@@ -37,7 +37,7 @@ t02), bench figures from the whole signoff run of e01.
 | Setup at SS, 875 MHz, kdm_part | no violation | +7.0 ps | signoff e01 |
 | Hold at SS and FF, kdm_part | no violation | +8.5 ps | signoff e01 |
 | Setup and hold, kdm_top | no violation | setup -118.6 ps at SS (80 endpoints), hold -175.8 ps at SS and -171.7 ps at FF | signoff t02 |
-| Flat timing across both levels | no violation | func: setup -450.8 ps at SS (into the partitions' record registers), hold -175.7 ps at SS and -171.7 ps at FF; shift: setup +609.7 ps, hold -175.7 ps at SS | `make flat-timing` (e01, t02) |
+| Flat timing across both levels | no violation | func: setup -450.8 ps at SS (into the partitions' record registers), hold -175.7 ps at SS and -171.7 ps at FF; shift: setup +609.7 ps, hold -175.7 ps at SS and -171.7 ps at FF | `make flat-timing` (e01, t02) |
 | SLVT share | at most 28% of cells | kdm_part 1.09%, kdm_top own 5.22%, both levels 1.20% | `make vt-share` (e01, t02) |
 | Partition utilization | 54% routed | 50.8% (cells, taps and macros over the core) | `make routed-floorplan-check` (e01) |
 | Channels at the top | at most 12 um | 4.32 um | `make routed-floorplan-check` (t02) |
