@@ -23,7 +23,9 @@ model-check:
 	$(PYTHON) -m pytest -q tests/model
 
 # OWN SCRIPTS
+# The scan shift tests read the cells' Verilog models of the run-time kit.
 script-check:
+	$(PART_MAKE) part-platform
 	$(PYTHON) -m pytest -q tests/scripts
 	$(PART_MAKE) part-check-withdrawn-selftest
 
