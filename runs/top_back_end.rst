@@ -121,3 +121,19 @@ on the M9 straps. The top's grid reaches each partition only through M6 and
 M7 straps at a 11.68 um pitch joined to the partition's 16 M5 pin shapes per
 rail; that path is the first suspect, and was not analysed further in this
 pass.
+
+DRC ran on 548 of the die's 2,738 windows and passed, as did LVS (metal
+traced to the cells' and partitions' pins). The run's rtl and equiv checks
+stopped on an [[inserted]] pattern that named the partitions' scan_in pins,
+which signoff takes as top ports only; with it taken out they were run again
+on their own (excerpt in excerpts/kdm_top_t02_signoff.txt). equiv then
+passes every item but the 128 partition scan_in pins, which the top's
+stitching rewires and [[inserted]] cannot name, so that row is a tool row
+and the top's scan shift simulation stands in for it. rtl also lists 139
+selector registers as different from the RTL, which is not analysed yet.
+
+Flat timing of t02 with eight copies of e01 (``make flat-timing``, excerpt in
+excerpts/kdm_top_t02_flat_summary.txt) agrees with the run on the
+partition's Liberty for hold, and is worse for setup into the partitions
+(-450.8 ps against -118.6 ps). The IR sum of both levels is 10.1% on VDD and
+13.5% on VSS against 2.5% (``make ir-sum``).

@@ -17,7 +17,8 @@ one row over the strip of top logic. The routed partition (e01) is in
 **Status: not signed off.** Both levels have been taken to GDS and through a
 whole `signoff` run in func and shift mode. The partition passes every check
 but four, which stand open in `signoff/pending` (size, three M4 spacing
-violations, VSS drop 0.51% against 0.5%, two slews 3% over). The top is far
+violations, VSS drop 0.51% against 0.5%, two slews 3% over). The top passes
+its bench, coverage, mutants, gate simulation, routing, DRC and LVS. The top is far
 from closure: its global route keeps an overflow in the middle of the strip,
 and the detoured clock and data wires cost setup, hold, slew and port skew.
 RTL freeze is declared below.
@@ -43,7 +44,7 @@ t02), bench figures from the whole signoff run of e01.
 | Channels at the top | at most 12 um | 4.32 um | `make routed-floorplan-check` (t02) |
 | Static IR drop | within 2.5% per rail (0.5% partition, 2.0% top) | kdm_part VDD within, VSS 0.510%; kdm_top VDD 9.65%, VSS 13.0% | signoff e01, t02 |
 | Partition size | about 23,000 cells planned (46,000 locked) | 82,349 without buffers and ties | signoff e01 |
-| Top size | about 13,000 cells planned (26,000 locked) | 17,117 at synthesis | signoff t02 |
+| Top size | about 13,000 cells planned (26,000 locked) | 17,120 at synthesis, 21,353 routed | signoff t02 |
 | Die | 2:1, fixed at RTL freeze | frozen 709.344 x 354.672 um (partition 83.808 x 328.32 um); built 730.08 x 365.04 um | plan, Frozen outline |
 
 ## RTL freeze
