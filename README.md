@@ -25,9 +25,12 @@ RTL freeze is declared below.
 
 ## Targets and measured results
 
-Figures come from the runs named, recorded in `runs/`. Layout and signoff
-figures are from the flow at commit 4bdcbc1 and later (partition e01, top
-t02), bench figures from the whole signoff run of e01.
+Figures come from the runs named, recorded in `runs/`. The partition's ECO
+e01 and the top's t02 were built with the scripts of commit da094f1 (the top's
+placement density, changed for t03, was set back in f66a6bc). Signoff, flat
+timing and the other checks ran on those layouts, and their figures and
+excerpts landed at commit 6307aac. Bench figures come from the whole signoff
+run of e01.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,8 +58,8 @@ of this pass called for no further RTL change: the partition met timing after
 routing, and its open items are physical. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-With the freeze the outline is fixed. The routed partition (e01 before its
-ECO, p07) holds 14,591 um2 of cells, taps and macros, 50.7% of its core, and
+With the freeze the outline is fixed. The routed partition (p07, before its
+ECO) holds 14,591 um2 of cells, taps and macros, 50.7% of its core, and
 54% gives the frozen outline: partition 83.808 x 328.32 um, die
 709.344 x 354.672 um, core 0.432, 0.54 to 708.912, 354.132 um (derivation in
 `doc/plan.rst`, section Frozen outline). This pass was built on the earlier
