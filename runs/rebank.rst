@@ -16,7 +16,7 @@ and requires that it reaches the lane input register exactly 3 cycles after
 its address register, independent of the read pipeline's own tags. It runs
 in all eleven bench runs on the RTL and has never fired. The netlists carry
 no assertion, but the same runs pass in signoff's gate simulation of the
-partition's synthesized and routed netlists (whole run of p07), where the
+partition's synthesized and routed netlists (whole runs of p07 and e01), where the
 bench compares every amplitude with its reference. The withdrawn shape is in
 no netlist, view or layout of either level (``make withdrawn-check``).
 
