@@ -115,7 +115,7 @@ Open (`signoff/pending`, and `runs/`):
   floorplan check and the withdrawn-macro check pass.
 - The locked planned sizes are twice the requirements' estimates
   (`lock_planned_cells`).
-- CI takes about an hour, over the 20 minutes we aim at.
+- CI takes about 48 minutes (a fresh clone, 11 steps passed; the bench 22 minutes and the partition through placement 14), over the 20 minutes we aim at.
 
 ## Using it
 
