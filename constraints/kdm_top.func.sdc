@@ -87,3 +87,18 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1142.857 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # core_clk and reg_clk are asynchronous, so these paths have no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# CLASS-SIZE WRITES
+# A class size loads only while size_write is high, which is in state
+# PORT_SIZE of the configuration block. That state is entered from
+# PORT_EXEC, which follows the capture of a command, and command_addr and
+# command_wdata load only at a capture. So size_index (command_addr[5:0]) and
+# size_wdata (command_wdata[15:0]) never change at the edge before a class
+# size loads, and their paths to the class-size registers get two cycles.
+# The property is proved for every reachable state of kdm_config by
+# tests/formal (make mcp-proof), and the proof fails on a copy of the block
+# that captures in PORT_SIZE (make mcp-proof-negative).
+set kdm_size_sources [get_cells -regexp {u_config\.command_addr\[[0-5]\]\$.*|u_config\.command_wdata\[([0-9]|1[0-5])\]\$.*}]
+set_multicycle_path -setup 2 -from $kdm_size_sources -to [get_pins {u_selector.class_size*/D}]
+# Hold stays at the launch edge of the setup check's first cycle.
+set_multicycle_path -hold 1 -from $kdm_size_sources -to [get_pins {u_selector.class_size*/D}]

@@ -1174,6 +1174,22 @@ partition's SDCs have none beyond case analysis.
        itself takes at least two clock edges of the receiving domain.
    * - set_false_path -hold between reg_clk and core_clk, both ways
      - The clocks are asynchronous, so these paths have no hold relation.
+   * - set_multicycle_path -setup 2 (hold 1) from u_config.command_addr[5:0]
+       and u_config.command_wdata[15:0] to the D pins of the selector's
+       class-size registers, mission mode
+     - A class size loads only while size_write is high, in state PORT_SIZE,
+       which follows PORT_EXEC, which follows the capture of a command; the
+       command registers load only at a capture. So size_index and size_wdata
+       never change at the edge before a class size loads. Proved on
+       kdm_config for every reachable state by k-induction (tests/formal,
+       make mcp-proof, SymbiYosys with Yices); the proof fails on a copy of the
+       block that also captures in PORT_SIZE (make mcp-proof-negative). In
+       the cycle after a capture size_write is low and the class sizes hold;
+       that they hold while the command bits still settle rests on the
+       enable's low value masking them in the mapped gates, which no tool
+       here checks. Reason: t10 missed setup by 97.6 ps on 98 of these
+       paths, where the command bits cross the selector's spread logic in the
+       strip (signoff run before the ECO of t10).
 
 
 Memory release

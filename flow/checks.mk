@@ -8,7 +8,7 @@ CHECKS_TOP_FINAL = build/kdm_top_eco/results/asap7/kdm_top/base/6_final.v
 
 .PHONY: scan-shift-part scan-shift-top scan-shift-selftest scan-shift-part-broken four-state four-state-selftest \
 	fault-coverage fault-coverage-selftest \
-	scan-description scan-description-selftest handoff-manifest
+	scan-description scan-description-selftest handoff-manifest mcp-proof mcp-proof-negative
 
 # SCAN SHIFT
 # The partition runs in Icarus, so an unknown on a chain shows as X. The top
@@ -136,5 +136,34 @@ fault-coverage-selftest: $(FAULTSIM)
 	grep -q '^D[RS] - u_reg_g/SI sa1 ' $(FAULT_BUILD)/selftest/faults.txt
 	grep -q '^spare cells (not in the totals): 6 faults' $(FAULT_BUILD)/selftest/report.txt
 	grep -q '^result: complete' $(FAULT_BUILD)/selftest/report.txt
+
+# MULTICYCLE PROOF
+# The two-cycle paths of the top's SDC (CLASS-SIZE WRITES) are proved on
+# kdm_config by k-induction (tests/formal). The same proof must fail on a
+# copy of the block that also captures a command in PORT_SIZE, and sby must
+# say PASS or FAIL: an undecided or crashed run fails the target.
+MCP_BUILD = $(CHECKS_BUILD)/formal
+MCP_CAPTURE = assign capture = (state == PORT_IDLE) & ready & req_sync;
+MCP_MUTANT = assign capture = ((state == PORT_IDLE) | (state == PORT_SIZE)) \& ready \& req_sync;
+
+mcp-proof:
+	rm -rf $(MCP_BUILD)/proof
+	mkdir -p $(MCP_BUILD)/proof
+	cp rtl/kdm_sync.sv rtl/kdm_config.sv tests/formal/kdm_config_mcp.sv tests/formal/mcp.sby $(MCP_BUILD)/proof/
+	cd $(MCP_BUILD)/proof && sby -f mcp.sby > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
+	grep -E 'successful proof|DONE' $(MCP_BUILD)/proof/sby.log
+	grep -q 'DONE (PASS, rc=0)' $(MCP_BUILD)/proof/sby.log
+
+mcp-proof-negative:
+	rm -rf $(MCP_BUILD)/negative
+	mkdir -p $(MCP_BUILD)/negative
+	cp rtl/kdm_sync.sv tests/formal/kdm_config_mcp.sv tests/formal/mcp.sby $(MCP_BUILD)/negative/
+	grep -qF '$(MCP_CAPTURE)' rtl/kdm_config.sv
+	sed 's/$(MCP_CAPTURE)/$(MCP_MUTANT)/' rtl/kdm_config.sv > $(MCP_BUILD)/negative/kdm_config.sv
+	! cmp -s rtl/kdm_config.sv $(MCP_BUILD)/negative/kdm_config.sv
+	cd $(MCP_BUILD)/negative && { sby -f mcp.sby > sby.log 2>&1; echo $$? > rc; }
+	grep -E 'failed assertion|DONE' $(MCP_BUILD)/negative/sby.log
+	grep -q 'DONE (FAIL, rc=2)' $(MCP_BUILD)/negative/sby.log
+	grep -q 'failed assertion kdm_config_mcp' $(MCP_BUILD)/negative/sby.log
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -105,14 +105,17 @@ ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 
 $(BACK_KEYS)/eco.key: FORCE
-	@$(call back_key,$(TOP_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl,)
+	@$(call back_key,$(TOP_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl \
+		$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(TOP_DIR)/port_skew.tcl,)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
-	grep -E 'FLW-098|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
+	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
+	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend run > /dev/null
+	grep -E 'FLW-099' $(ECO_LOGS)/6_0_eco_mend.log
 	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill run > /dev/null
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

@@ -83,8 +83,48 @@ proc kdm_eco_reroute { before touched {all 0} } {
   }
   utl::info FLW 982 "eco: [dict size $changed] cells changed, $rerouted nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+  kdm_detailed_route $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+}
+
+# Detailed route of an ECO. The router can stop with DRT-1231 (a pin without
+# an access point) on a net that kept its wires, as the partition's route
+# mend did on a flop's SE pin in lane 6. The session's log of each try is
+# read for the pins that the message names; every net on their instances
+# loses its wires, and the router runs again, at most three times.
+proc kdm_detailed_route { report } {
+  set block [ord::get_db_block]
+  set capture $::env(LOG_DIR)/detailed_route_try.log
+  for { set try 1 } { 1 } { incr try } {
+    file delete $capture
+    if { ![catch { tee -file $capture { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } } \
+            message] } {
+      return
+    }
+    if { $try > 3 || $message ne "DRT-1231" || ![file readable $capture] } {
+      error $message
+    }
+    set handle [open $capture]
+    set text [read $handle]
+    close $handle
+    set freed 0
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    if { $freed == 0 } {
+      error "$message: no instance of the message found in the block"
+    }
+    utl::warn FLW 985 "eco: detailed route try $try stopped on a pin without access; $freed nets routed again"
+  }
 }
 
 # Writes the routed block, then extracts it, annotates both corners and
