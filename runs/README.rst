@@ -180,6 +180,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 88,121 (synth)
      - 13,059
      - 54% (p08 final report)
+   * - e03
+     - kdm_part
+     - ECO on p08 again, block written before extraction; whole signoff run
+     - +3.3 (signoff, SS); SIGNOFF PASS
+     - 0
+     - +9.3 (signoff, FF)
+     - n/a (incremental)
+     - 1 (the same M4 short, inside the macro's obstruction; signoff's decks do not see it)
+     - 88,121 (synth)
+     - 13,059
+     - 54% (p08 final report)
    * - t04 to t09
      - kdm_top
      - global route trials on the frozen outline
@@ -218,7 +229,7 @@ Records:
 * top_track_budget.rst, top_ir_budget.rst and view_accuracy.rst cover the
   analysis of t02: the track budget of the strip, the static drop from feed
   point to partition pin, and the partition views against flat timing.
-* partition_frozen_outline.rst covers p08 and e02, and
+* partition_frozen_outline.rst covers p08, e02 and e03, and
   top_frozen_outline.rst the top's trials t04 to t09 and t10.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

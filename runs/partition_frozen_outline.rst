@@ -132,3 +132,33 @@ writes. e01's ECO did not extract in its session and was clean. The
 extraction must move out of the ECO's session (write the database, extract
 in a session of its own) before the next ECO run.
 
+
+e03: the ECO with its block written before extraction
+=====================================================
+
+e03 repeats e02 from p08 with the fix of commit 479e38d: each round writes
+6_0_eco.odb before it extracts, and fill runs in a session of its own
+(flow/scripts/eco_fill.tcl). The three rounds made the same repairs as in e02,
+and round 3 again left 0 slews and capacitances over and one M4 short
+between net14744 and the east edge of g_pair[0].u_left at (17.22, 133.63).
+net14744 joins the wd_in[18] pins of g_pair[0].u_left and g_pair[1].u_left
+to a BUFx2 placed by the ECO. The short lies on an M4 track between two of
+the macro's pins, 39 nm inside its M4 obstruction.
+
+The whole run of e03 (``make signoff-part SIGNOFF_ARGS=--record``, excerpt
+in excerpts/kdm_part_e03_signoff.txt) says SIGNOFF PASS with 28 checks
+passed, after the pending rows of routing, drc and lvs were removed (the
+first run of e03 failed only on those rows, since nothing failed under them).
+Its figures equal e02's: setup +3.3 ps at SS, hold +9.3 ps at FF, 55.6 mW at
+TT, 88,121 cells after synthesis.
+
+signoff treats the SRAMs as black boxes with their LEF pins, so its routing
+and drc checks do not see the short against the macro's obstruction that
+the detailed router reports. flow/scripts/eco_route_mend.tcl now follows the
+ECO rounds in both back ends: it takes the wires off the nets that the
+router's report names and off the nets with a pin within 2 um of each fault,
+and routes them again from an incremental global route. Its first run on
+e03's block stopped in detailed routing with DRT-1231 on
+g_lane[6].u_lane/s1_residual[67]$_DFF_P_/SE, a pin whose net kept its
+wires; the ECO's detailed route now reads such pins from the router's log,
+frees their instances' nets and tries again, up to three times.
