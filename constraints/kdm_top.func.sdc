@@ -98,7 +98,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The property is proved for every reachable state of kdm_config by
 # tests/formal (make mcp-proof), and the proof fails on a copy of the block
 # that captures in PORT_SIZE (make mcp-proof-negative).
-set kdm_size_sources [get_cells -regexp {u_config\.command_addr\[[0-5]\]\$.*|u_config\.command_wdata\[([0-9]|1[0-5])\]\$.*}]
+# OpenSTA keeps the brackets of these escaped names with a backslash, the
+# database without one, so the pattern takes either.
+set kdm_size_sources [get_cells -regexp {u_config\.command_addr\\?\[[0-5]\\?\]\$.*|u_config\.command_wdata\\?\[([0-9]|1[0-5])\\?\]\$.*}]
 set_multicycle_path -setup 2 -from $kdm_size_sources -to [get_pins {u_selector.class_size*/D}]
 # Hold stays at the launch edge of the setup check's first cycle.
 set_multicycle_path -hold 1 -from $kdm_size_sources -to [get_pins {u_selector.class_size*/D}]

@@ -7,7 +7,8 @@ CHECK_TOP_FINAL ?= build/kdm_top_eco/results/asap7/kdm_top/base
 CHECK_SIGNOFF ?= build/signoff
 
 .PHONY: flat-timing flat-timing-negative view-check view-check-SS view-check-FF view-check-negative vt-share \
-	ir-sum routed-floorplan-check own-checks-selftest
+	ir-sum routed-floorplan-check own-checks-selftest top-view-check top-view-check-SS top-view-check-FF \
+	top-view-check-negative
 
 # LIBRARIES
 # The flow's slow and fast cell lists, with the SRAM views, which exist at
@@ -81,6 +82,34 @@ view-check:
 view-check-negative:
 	$(call view_check,FF,$(VIEW_CHECK_VIEWS)/kdm_part_slow.lib,negative) > $(VIEW_CHECK_OUT)/negative.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) view_check' $(VIEW_CHECK_OUT)/negative.log; test $$status -eq 1
+
+# TOP VIEW ACCURACY
+# The top's Liberty view against the routed top timed flat with its eight
+# partitions as their own netlists, port by port: setup at SS on the slow
+# view, hold at FF on the fast one. The flat session takes about 11 GB. The
+# negative case reads the slow view at FF and passes only if the check fails.
+TOP_VIEW_CHECK_VIEWS ?= $(CHECK_TOP_FINAL)
+TOP_VIEW_CHECK_OUT = $(CHECK_OUT)/top_views
+top_view_check = set -o pipefail; mkdir -p $(TOP_VIEW_CHECK_OUT); \
+	nice -n 10 $(PYTHON) scripts/top_view_check.py --corner $(1) --view $(2) --libs $(CHECK_LIBS_$(1)) \
+	--top-netlist $(CHECK_TOP_FINAL)/6_final.v --top-spef $(CHECK_TOP_FINAL)/6_final.spef \
+	--part-netlist $(CHECK_PART_FINAL)/6_final.v --part-spef $(CHECK_PART_FINAL)/6_final.spef \
+	--sdc constraints/kdm_top.func.sdc --out $(TOP_VIEW_CHECK_OUT)/$(3)
+
+top-view-check-SS:
+	$(call top_view_check,SS,$(TOP_VIEW_CHECK_VIEWS)/kdm_top_slow.lib,SS) 2>&1 | tee $(TOP_VIEW_CHECK_OUT)/SS.log
+
+top-view-check-FF:
+	$(call top_view_check,FF,$(TOP_VIEW_CHECK_VIEWS)/kdm_top_fast.lib,FF) 2>&1 | tee $(TOP_VIEW_CHECK_OUT)/FF.log
+
+top-view-check:
+	status=0; for run in top-view-check-SS top-view-check-FF; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || status=1; \
+	done; exit $$status
+
+top-view-check-negative:
+	$(call top_view_check,FF,$(TOP_VIEW_CHECK_VIEWS)/kdm_top_slow.lib,negative) > $(TOP_VIEW_CHECK_OUT)/negative.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL) top_view_check' $(TOP_VIEW_CHECK_OUT)/negative.log; test $$status -eq 1
 
 # SLVT SHARE
 vt-share:

@@ -150,3 +150,42 @@ setup path runs from the register port's command register to the selector's
 class sizes, and the worst hold sits on the class sizes' own scan links, both
 in the congested middle of the strip.
 
+
+Global route with more congestion rounds (g50)
+==============================================
+
+The global router of t10 stopped after its ten congestion rounds with the
+strip still over capacity between x = 250 and 350 um (174 gcells in the 2D
+report, 612 in the layer totals, M6 450 of them), all in the strip under
+partitions 2 and 3, by one or two tracks a gcell. The reports after five and
+ten rounds (611 and 270 in the 2D sums) showed the overflow still falling,
+so the same global route was run again on t10's clock tree with up to 50
+rounds (g50, ``GLOBAL_ROUTE_ARGS=-congestion_iterations 50``, four threads,
+work area of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Congestion rounds
+     - Gcells over capacity (2D)
+   * - 10
+     - 224
+   * - 20
+     - 23
+   * - 30
+     - 6
+   * - 34 (router stops)
+     - 0
+
+The router ended with no overflow on any layer after 34 rounds, in 25
+minutes against two. Wire length grew from 540,276 to 567,398 um (5%), and
+M7 use from 0.26% to 1.11%, so the last detours go up over the partitions on
+M6 and M7, as the plan allows. The rounds past 20 took one to seven minutes
+each. The strip's logic did not need to move: its placement of t04 to t10
+fits once the router is given the time.
+
+The top's ECO now routes its repaired block again from the global route with
+up to 50 rounds and without -allow_congestion (flow/kdm_top/back.mk, ECO),
+so that a route that still overflows stops the flow before detailed routing.
+The first route of the top keeps its ten rounds, since it only serves the
+ECO's parasitics.

@@ -177,6 +177,166 @@ Not checked
   paths there start or end at the top's own ports.
 * The views of the placed partition (ideal clock, placement parasitics)
   were not written with the new views.tcl.
-* The top's own views, which have two clocks, were written once at SS with
-  the new views.tcl on t02 and read back without error, but their accuracy
-  was not checked.
+* The top's own views were checked later, on t10 (next section).
+
+
+The top's views on t10
+======================
+
+The top's views were written from t10's database and SPEF with the present
+views.tcl, one corner a session on three threads (75 s at SS, 76 s at FF,
+56 s at TT), with e03's partition view of the same corner and the SRAM views
+loaded, as the top's VIEWS recipe does. t10 was routed on p08's partition
+views, whose pins and outline e03 keeps.
+
+``make top-view-check`` compares them with t10 timed flat, every partition
+read as e03's netlist with its SPEF (scripts/top_view_check.py). Both
+sessions read the top's func SDC as before the tree, propagate the clocks
+and drop the clock uncertainty. The port budgets are replaced by zero at
+the ideal clock edge, and the SDC's drivers, loads, derates, case analysis
+and exceptions are kept. An input's figure is its setup requirement (period
+less slack) or hold requirement (negated slack) at the input of its BUFx2
+driver, and an output's figure is its arrival at the SDC's load. Every port
+is compared on its own, and the largest difference in each group is
+reported. The check fails on a difference over 10 ps, on a port that the
+view or the netlist lacks, on a port that is timed in one session only or
+against another clock than its group's, and on a group that the SDC times
+but that has no path.
+
+Setup at SS on the slow view and hold at FF on the fast view (view minus
+flat, ps, with the worst port). A positive figure is a larger requirement
+or a later arrival through the view than flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - Ports timed
+     - Setup SS
+     - Hold FF
+   * - stream in (in_valid, in_data)
+     - core_clk
+     - 129
+     - -2.4 (in_data[0])
+     - -0.5 (in_valid)
+   * - stream out (in_ready, out_valid, out_data)
+     - core_clk
+     - 130
+     - -1.4 (in_ready)
+     - -3.3 (in_ready)
+   * - register in (reg_req, reg_write, reg_addr, reg_wdata)
+     - reg_clk
+     - 40 of 44
+     - +7.8 (reg_wdata[12])
+     - -6.2 (reg_wdata[27])
+   * - register out (reg_ack, reg_rdata)
+     - reg_clk
+     - 29 of 33
+     - -2.7 (reg_rdata[10])
+     - -6.0 (reg_rdata[22])
+   * - scan_in[15:0]
+     - core_clk
+     - 16
+     - -3.0 (scan_in[14])
+     - -1.6 (scan_in[15])
+   * - scan_out[15:0]
+     - core_clk
+     - 16
+     - -3.3 (scan_out[9])
+     - -1.6 (scan_out[9])
+   * - scan_in[16]
+     - reg_clk
+     - 1
+     - -2.0
+     - +0.7
+   * - scan_out[16]
+     - reg_clk
+     - 1
+     - -23.0 (fails)
+     - -21.6 (fails)
+   * - core_rst_n (set_max_delay)
+     - core_clk
+     - 1
+     - +0.1
+     - no hold check in either
+   * - reg_rst_n (set_max_delay)
+     - reg_clk
+     - 1
+     - +0.1
+     - no hold check in either
+   * - test_mode, scan_en
+     - held at 0
+     - 0
+     - untimed in both
+     - untimed in both
+
+reg_wdata[31:28] are read by nothing and reg_rdata[31:28] are tied low, so
+they are untimed in both sessions. Both corners fail on scan_out[16] alone.
+
+scan_out[16] ends the reg_clk chain, whose last flop stands in the register
+port at x = 76 um, and its pin is on the east edge at x = 709 um. Ten
+repeaters carry it across the die, and the last one (BUFx16f at
+x = 514 um) drives 195 um of wire (21.1 fF) to the pin. write_timing_model
+builds an output's table from the driving cell's own delay table, offset
+to the port's arrival. The view's table holds at 21.1 fF the arrival with
+no load on the port, so the wire is seen as a lumped capacitance at the
+driver. The SDC's 10 fF at the far end of that wire adds 26.9 ps flat but
+only 3.9 ps in the view (no derates, 40 ps clock slew: 584.1 ps without
+load in both, 611.0 ps flat and 588.0 ps in the view with it). The same
+path at SS, flat (from a session of t10 on e03's partition views, which
+gives the same 660.0 ps as the flat session)::
+
+     31.1   18.4   39.7  598.3 v wire7725/Y (BUFx16f_ASAP7_75t_R)
+           187.7   61.7  660.0 v scan_out[16] (out)
+
+and through the view::
+
+      5.2   42.2   19.2   19.2 ^ reg_clk (in)
+     31.1   31.8  617.8  637.0 v u_top/scan_out[16] (kdm_top)
+
+The view is therefore 23.0 ps optimistic for setup at the receiving flop
+and 21.6 ps pessimistic for hold. Its output slew is the driver's (31.8 ps
+against 187.7 ps at the pin), which the check does not compare. No other
+group differs by more than 7.8 ps. Measuring clock-to-output at each load
+of the table with that load on the port, as views.tcl already measures the
+input checks, could remove this error. It was not tried, and views.tcl was
+not changed, so the figures above stand.
+
+The negative case reads the slow view at FF and fails as it must::
+
+    FAIL top_view_check: stream in: hold requirement 545.3 ps through the view, 373.1 ps flat at in_data[46]
+    FAIL top_view_check: stream out: hold arrival 793.0 ps through the view, 412.4 ps flat at in_ready
+    FAIL top_view_check: register in: hold requirement -66.5 ps through the view, -29.9 ps flat at reg_req
+
+It fails in seven of the eight timed groups. Only scan_in[16] stays within
+the limit (-1.6 ps).
+
+The views, the table and the negative case come from::
+
+    KDM_VIEW_CORNER=slow KDM_VIEW_ODB=<t10>/6_final.odb KDM_VIEW_SPEF=<t10>/6_final.spef \
+        KDM_VIEW_SDC=constraints/kdm_top.func.sdc KDM_VIEW_TREE=1 KDM_VIEW_LEF=1 \
+        KDM_VIEW_LIBS="<WC_NLDM_LIB_FILES> <SRAM views> <e03 views>/kdm_part_slow.lib" \
+        KDM_VIEW_DIR=<work area> openroad -exit -no_init -threads 3 flow/scripts/views.tcl
+    make top-view-check TOP_VIEW_CHECK_VIEWS=<work area> CHECK_TOP_FINAL=<t10> CHECK_OUT=<work area>
+    make top-view-check-negative TOP_VIEW_CHECK_VIEWS=<work area> CHECK_TOP_FINAL=<t10> CHECK_OUT=<work area>
+
+with fast (BC_NLDM_LIB_FILES, KDM_VIEW_LEF=0) and typ (TC_NLDM_LIB_FILES)
+written the same way, and CHECK_PART_FINAL left at e03's results. Both
+corners of the check took 12 minutes 33 seconds and the negative case
+5 minutes 45 seconds. Each flat session peaks at about 11 GB.
+
+Not checked on the top:
+
+* The typical view was written but not compared, and hold at SS is not
+  compared.
+* Only the func mode is compared. The views carry no shift-mode arcs.
+* Output slews are not compared, only arrivals (see scan_out[16]).
+* t10 is the top before its ECO. The check must run again on the ECO's
+  database and its views, which are the make defaults.
+* The check does not count unannotated drivers in the flat session.
+  ``make flat-timing`` does.
+* In an sta session the SDC's class-size multicycle path matches no
+  register, because sta keeps the bus brackets of the netlist's escaped
+  names escaped. This leaves it out of both sessions, and it does not reach
+  a port.

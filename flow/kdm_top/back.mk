@@ -95,31 +95,46 @@ $(BACK_RESULTS)/6_final.odb: $(BACK_RESULTS)/5_route.odb
 top-final: $(BACK_RESULTS)/6_final.odb
 
 # ECO
-# The last slew, capacitance and timing misses of the routed top are mended
-# on 5_route.odb in a work area of its own (eco.tcl), with the parasitics of
-# the final report. The final report and GDS are then ORFS's own steps, and
-# the views and the hand-off come from there.
+# The last slew, capacitance, timing and port-skew misses of the routed top
+# are repaired on its placement (eco.tcl), with the parasitics of the final
+# report, in a work area of its own. The flow then routes that block again
+# from the global route, this time with up to 50 congestion rounds and
+# without -allow_congestion: on t10's tree the router reached no overflow
+# after 34 rounds (25 minutes), where 10 rounds had left 612. The first route
+# keeps its 10 rounds, since it only serves the ECO's parasitics. The stage's
+# incremental repair stays off, because the ECO has just repaired on
+# extracted parasitics. What the detailed router leaves is mended
+# (eco_route_mend.tcl), and the final report and GDS are ORFS's own steps.
+# The views and the hand-off come from there.
 ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
 ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
 ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
+ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 $(BACK_KEYS)/eco.key: FORCE
-	@$(call back_key,$(TOP_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl \
-		$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(TOP_DIR)/port_skew.tcl,)
+	@$(call back_key,$(TOP_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl \
+		$(TOP_DIR)/port_skew.tcl $(SDC_FILE),)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
+$(BACK_KEYS)/eco_route.key: FORCE
+	@$(call back_key,$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(PRE_GLOBAL_ROUTE_TCL),ECO_GLOBAL_ROUTE_ARGS $(TOP_GRT_VARS))
+
+$(ECO_RESULTS)/4_cts.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
-	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
-	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend run > /dev/null
-	grep -E 'FLW-099' $(ECO_LOGS)/6_0_eco_mend.log
-	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill run > /dev/null
+	grep -E 'FLW-097' $(ECO_LOGS)/6_0_eco.log
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_cts.odb $(BACK_KEYS)/eco_route.key
+	$(ECO_ORFS) 'GLOBAL_ROUTE_ARGS=$(ECO_GLOBAL_ROUTE_ARGS)' do-5_1_grt do-5_2_route
+	$(ECO_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
+		RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend run > /dev/null
+	grep -E 'FLW-099' $(ECO_LOGS)/5_2_route_mend.log
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(KDM_PART_VIEWS)/kdm_part.gds
 	$(ECO_ORFS) do-gds

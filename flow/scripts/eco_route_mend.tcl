@@ -1,23 +1,26 @@
 # ROUTE MEND
-# Last stage of an ECO, in a session of its own, on the routed block that the
-# ECO rounds wrote (6_0_eco.odb) and the detailed router's report of what it
-# left (5_route_eco_drc.rpt). The router's last iterations cannot clear a
-# fault that its own net keeps recreating: the partition's e02 and e03 both
-# ended their third round with one M4 short between a hold net and the east
-# edge of staging macro g_pair[0].u_left, at the same place, while every
-# other net was routed clean. Each pass here takes the wires off the nets that
-# the report names and off every signal net with a pin within 2 um of a
-# fault, routes them again from an incremental global route with the other
-# wires fixed, and reads the new report. A pass that leaves a fault widens
-# the reach by 2 um. The stage fails when a fault is left after three passes
-# or the report cannot be read, and writes the block back only when clean;
-# with no fault it leaves the block as it is.
+# Last stage of an ECO, in a session of its own, on the routed block
+# (6_0_eco.odb, or KDM_MEND_ODB) and the detailed router's report of what it
+# left (5_route_eco_drc.rpt, or KDM_MEND_REPORT). The router's last
+# iterations cannot clear a fault that its own net keeps recreating: the
+# partition's e02 and e03 both ended their third round with one M4 short
+# between a hold net and the east edge of staging macro g_pair[0].u_left, at
+# the same place, while every other net was routed clean. Each pass here
+# takes the wires off the nets that the report names and off every signal
+# net with a pin within 2 um of a fault, routes them again from an
+# incremental global route with the other wires fixed, and reads the new
+# report. A pass that leaves a fault widens the reach by 2 um. The stage
+# fails when a fault is left after three passes or the report cannot be
+# read, and writes the block back only when clean; with no fault it leaves
+# the block as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] eco_rounds.tcl]
-load_design 6_0_eco.odb 5_route.sdc
+set odb [expr { [info exists ::env(KDM_MEND_ODB)] ? $::env(KDM_MEND_ODB) : "6_0_eco.odb" }]
+set sdc [expr { [info exists ::env(KDM_MEND_SDC)] ? $::env(KDM_MEND_SDC) : "5_route.sdc" }]
+load_design $odb $sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set report $::env(REPORTS_DIR)/[expr { [info exists ::env(KDM_MEND_REPORT)] ? $::env(KDM_MEND_REPORT) : "5_route_eco_drc.rpt" }]
 
 # Nets and boxes of each fault in a detailed router's report
 proc kdm_mend_faults { report } {
@@ -112,4 +115,4 @@ while { [llength $faults] > 0 } {
   utl::info FLW 996 "route mend: pass $pass leaves [llength $faults] faults"
   incr reach_um 2
 }
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$odb
