@@ -103,8 +103,7 @@ ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 
 $(BACK_KEYS)/eco.key: FORCE
-	@$(call back_key,$(PART_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl \
-		$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl,)
+	@$(call back_key,$(PART_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl,)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -112,8 +111,6 @@ $(ECO_RESULTS)/6_1_fill.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(PART_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
-	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend run > /dev/null
-	grep -E 'FLW-099' $(ECO_LOGS)/6_0_eco_mend.log
 	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill run > /dev/null
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

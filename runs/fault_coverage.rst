@@ -11,8 +11,8 @@ ATPG tool, and no tester pattern set has been written from them.
 
 The netlist is the routed partition after ECO e01, read from the archived
 run (``kdm_part_eco/results/asap7/kdm_part/base/6_final.v`` in the archive of
-the previous full pass). The newer netlist that the current pass writes to
-``build/kdm_part_eco`` has not been run.
+the previous full pass). The final partition on the frozen outline (e03) was
+run later, and its figures close this record.
 
 Method
 ======
@@ -195,3 +195,42 @@ Not covered
   protocol.
 * The cell functions were read from Liberty only. They were not compared with
   the kit's Verilog models.
+
+The final partition (e03)
+=========================
+
+The netlist of the final partition, e03 on the frozen outline with its 990
+spare cells, was run the same way (``make fault-coverage
+FAULT_NETLIST=<e03>/6_final.v``; the route mend after e03 changes wires only,
+so the netlist is the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e01
+     - e03
+   * - collapsed faults in the totals
+     - 402,742
+     - 402,923
+   * - detected by random patterns
+     - 391,852 (of 16,384, 3,632 kept)
+     - 392,013 (of 16,384, 3,630 kept)
+   * - detected by SAT patterns
+     - 8,628 (2,865 patterns)
+     - 8,611 (2,890 patterns)
+   * - proved untestable
+     - 2,262
+     - 2,299
+   * - fault coverage
+     - 99.44%
+     - 99.43%
+   * - test coverage
+     - 100.00%
+     - 100.00%
+   * - spare cells, outside the totals
+     - none
+     - 4,500 collapsed faults, all untestable while tied off
+
+No fault was aborted, and the cross-check of 1,000 random detections by SAT
+found no disagreement. The run took 124.4 s on one thread.

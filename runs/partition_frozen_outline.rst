@@ -154,11 +154,17 @@ TT, 88,121 cells after synthesis.
 
 signoff treats the SRAMs as black boxes with their LEF pins, so its routing
 and drc checks do not see the short against the macro's obstruction that
-the detailed router reports. flow/scripts/eco_route_mend.tcl now follows the
-ECO rounds in both back ends: it takes the wires off the nets that the
-router's report names and off the nets with a pin within 2 um of each fault,
-and routes them again from an incremental global route. Its first run on
-e03's block stopped in detailed routing with DRT-1231 on
+the detailed router reports. We tried to clear it with a route mend stage
+(flow/scripts/eco_route_mend.tcl) on e03's block: take the wires off the 28
+nets with a pin within 2 um of the fault and route them again from an
+incremental global route. The detailed router stopped with DRT-1231 on
 g_lane[6].u_lane/s1_residual[67]$_DFF_P_/SE, a pin whose net kept its
-wires; the ECO's detailed route now reads such pins from the router's log,
-frees their instances' nets and tries again, up to three times.
+wires; after freeing that instance's nets it stopped again on
+g_lane[7].u_lane/s2_r[19]$_DFF_P_/SI, and the first pass of each try ended
+with more faults than the last (387, 340, 604), so the run was stopped after
+48 minutes. e03 stays the final partition, with the short listed as open in
+the README. The partition's flow does not run the mend stage, so that it
+rebuilds e03; the top's ECO keeps it, and it does nothing on a clean route.
+A fix at the cause would keep the router's M4 off the macro's pin column,
+for example with a routing blockage over the last 0.1 um of each staging
+macro's pin edge, in a new route of the partition.

@@ -98,19 +98,21 @@ top-final: $(BACK_RESULTS)/6_final.odb
 # The last slew, capacitance, timing and port-skew misses of the routed top
 # are repaired on its placement (eco.tcl), with the parasitics of the final
 # report, in a work area of its own. The flow then routes that block again
-# from the global route, this time with up to 50 congestion rounds and
-# without -allow_congestion: on t10's tree the router reached no overflow
-# after 34 rounds (25 minutes), where 10 rounds had left 612. The first route
-# keeps its 10 rounds, since it only serves the ECO's parasitics. The stage's
-# incremental repair stays off, because the ECO has just repaired on
-# extracted parasitics. What the detailed router leaves is mended
-# (eco_route_mend.tcl), and the final report and GDS are ORFS's own steps.
-# The views and the hand-off come from there.
+# from the global route, with 30 congestion rounds where the first route had
+# 10. On t10's tree the router reached no overflow after 34 rounds (25
+# minutes, where 10 rounds had left 612), but on the repaired block, with its
+# 860 hold buffers in the strip, 10 gcells were still one track over after
+# 30 rounds and after 40, so the route keeps -allow_congestion and stops at
+# 30. The first route keeps its 10 rounds, since it only serves the ECO's
+# parasitics. The stage's incremental repair stays off, because the ECO has
+# just repaired on extracted parasitics. What the detailed router leaves is
+# mended (eco_route_mend.tcl), and the final report and GDS are ORFS's own
+# steps. The views and the hand-off come from there.
 ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
 ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
 ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
-ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 $(BACK_KEYS)/eco.key: FORCE
 	@$(call back_key,$(TOP_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl \
