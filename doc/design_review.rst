@@ -255,8 +255,11 @@ it, the fix, and the run or check that covers it.
        band of 24 um of M6 along the partitions' south edge free of straps.
        Five placements were judged at global route on the frozen outline
        (runs, Top on the frozen outline).
-     - global route of the final top t10, 612 overflow at 15% derate (runs, Top
-       on the frozen outline): not closed
+     - global route of t10's tree with up to 50 congestion rounds (g50): no
+       overflow after 34 rounds, where ten rounds had left 612 (runs, Top on
+       the frozen outline). The ECO's block, with 860 more hold buffers in
+       the strip, still ends with 5 gcells one track over after 30 rounds:
+       not closed
    * - I-2
      - Detailed routing of t02 started with overflow and without the global
        route's repair, and the detoured clock leaves gave hold -175.8 ps and
@@ -305,3 +308,31 @@ it, the fix, and the run or check that covers it.
        scan_out.
      - equiv check of the top (every item on a placed top), make
        scan-shift-top
+   * - I-7
+     - The ECO of e02 extracted parasitics in its own session after each
+       round's detailed route, and extract_parasitics drops the router's
+       patch wires, so e02 failed routing (Min_Area on M2, 15,908), drc
+       (V1.M2.EN.2, 18,955) and lvs (13 wires missing from the GDS).
+     - serious
+     - Each round writes its routed block before extracting, and fill runs
+       in a session of its own (flow/scripts/eco_fill.tcl).
+     - signoff of e03: SIGNOFF PASS, routing, drc and lvs clean (runs,
+       Partition on the frozen outline)
+   * - I-8
+     - t10 missed setup by 97.6 ps on 98 paths from the configuration
+       block's command registers to the selector's class sizes, which cross
+       the crowded middle of the strip.
+     - moderate
+     - The class sizes load only in PORT_SIZE, two or more cycles after the
+       command registers; the SDC gives those paths two cycles (plan,
+       section Exceptions), proved on kdm_config by k-induction.
+     - make mcp-proof, and make mcp-proof-negative (the proof fails on a
+       block that captures in PORT_SIZE)
+   * - I-9
+     - The detailed router leaves one M4 short inside the obstruction of
+       staging macro g_pair[0].u_left (e02, e03), which signoff's decks do
+       not see because the SRAMs are black boxes.
+     - minor
+     - A route mend stage (flow/scripts/eco_route_mend.tcl) reroutes the
+       nets near a fault; on e03 it did not converge and was stopped.
+     - not closed (runs, Partition on the frozen outline)
