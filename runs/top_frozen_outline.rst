@@ -189,3 +189,69 @@ up to 50 rounds and without -allow_congestion (flow/kdm_top/back.mk, ECO),
 so that a route that still overflows stops the flow before detailed routing.
 The first route of the top keeps its ten rounds, since it only serves the
 ECO's parasitics.
+
+ECO of t10, first stage (t10e1)
+===============================
+
+The incremental reroute that the partition's ECO uses did not suit the top:
+on t10 it spent over 35 minutes in the global router's maze routing for the
+21,133 nets that the repair touched, without an end. The first stage of the
+top's ECO (flow/kdm_top/eco.tcl) therefore repairs t10's placement on the
+parasitics of its final report and routes it again from the global route
+(30 congestion rounds, see above):
+
+* Port registers (flow/kdm_top/port_skew.tcl): the branch that serves
+  x = 200 to 345 um leaves the root westward to x = 186 um and comes back,
+  so its leaves gave 695 to 727 ps at SS, against 580 to 605 ps for the
+  branch of x = 400 to 480 um and a mean of 656.7 ps (the ECO session's
+  timing). Six early branches got two to four delay buffers, two late ones
+  were driven from their grandparent's net, and 18 clock pins moved to a
+  nearby leaf: 31.4 ps from the mean by the session's estimate, against
+  75.5 ps before.
+* Repair on t10's parasitics: 246 slews and one capacitance (92 cells
+  resized, 37 buffers), 7 setup endpoints, 899 hold endpoints (860 hold
+  buffers, mostly on the selector's class-size scan links).
+* Global route: 5 gcells one track over in the 2D report (510 in the
+  layer totals, M6 505), detailed route 0 violations in 51 minutes.
+
+A partial signoff run of t10e1 (excerpt in
+excerpts/kdm_top_t10e1_signoff.txt) shows that the new route undid much of
+the repair, since the repair had been judged on t10's wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - t10 before ECO
+     - t10e1
+   * - setup at SS
+     - -97.6 ps, 98 endpoints
+     - -432.2 ps, 102 endpoints (u_gearbox.block to u_selector.compare_ge)
+   * - hold at FF
+     - -81.5 ps, 202 endpoints
+     - -56.1 ps, 215 endpoints (west leg into partition 3)
+   * - slews over at SS
+     - 211, worst 1.431 ns
+     - 460, worst 1.778 ns
+   * - capacitance over at SS
+     - 0
+     - 19, worst 57.1 fF at an HB1xp67 wire buffer
+   * - port skew at SS
+     - 80.7 ps
+     - 111.4 ps (pin_data[57] at 733.1 ps, mean 621.8 ps)
+   * - clock pin slew at TT
+     - pass
+     - 97.6 ps on 11 pins
+   * - static drop, VDD
+     - 1.466%
+     - 1.466%
+
+Two gaps of the first stage showed there. Its session did not apply the
+flow's list of cells not to use, so repair_design placed HB1xp67 wire
+buffers, which cannot drive the loads it gave them. And test_mode's case
+analysis kept repair_design off the nets behind it: the inverted test_mode
+reaches the strip's reset gating through one INVx1, whose net has the
+1.778 ns slew. The worst slew pins are those of t10's list. The second
+stage (flow/kdm_top/eco_touch.tcl) works on t10e1's routed block with its
+own parasitics, applies the list, leaves test_mode free during repair,
+balances the port registers again and routes only the changed nets again.

@@ -183,11 +183,11 @@ Not checked
 The top's views on t10
 ======================
 
-The top's views were written from t10's database and SPEF with the present
-views.tcl, one corner a session on three threads (75 s at SS, 76 s at FF,
-56 s at TT), with e03's partition view of the same corner and the SRAM views
-loaded, as the top's VIEWS recipe does. t10 was routed on p08's partition
-views, whose pins and outline e03 keeps.
+The top's views were written from t10's database and SPEF with views.tcl
+of commit 3714f80, one corner a session on three threads (75 s at SS, 76 s
+at FF, 56 s at TT), with e03's partition view of the same corner and the
+SRAM views loaded, as the top's VIEWS recipe does. t10 was routed on p08's
+partition views, whose pins and outline e03 keeps.
 
 ``make top-view-check`` compares them with t10 timed flat, every partition
 read as e03's netlist with its SPEF (scripts/top_view_check.py). Both
@@ -298,10 +298,8 @@ and through the view::
 The view is therefore 23.0 ps optimistic for setup at the receiving flop
 and 21.6 ps pessimistic for hold. Its output slew is the driver's (31.8 ps
 against 187.7 ps at the pin), which the check does not compare. No other
-group differs by more than 7.8 ps. Measuring clock-to-output at each load
-of the table with that load on the port, as views.tcl already measures the
-input checks, could remove this error. It was not tried, and views.tcl was
-not changed, so the figures above stand.
+group differs by more than 7.8 ps. The next section removes this error by
+measuring clock-to-output at the port.
 
 The negative case reads the slow view at FF and fails as it must::
 
@@ -340,3 +338,241 @@ Not checked on the top:
   register, because sta keeps the bus brackets of the netlist's escaped
   names escaped. This leaves it out of both sessions, and it does not reach
   a port.
+
+
+Clock-to-output measured at the port
+====================================
+
+views.tcl now measures every clock-to-output table itself, as it already
+measured the input checks. For each output with a rising_edge arc, it sets
+each load of the table's index on the port (set_load) and each clock slew
+of the table on the clock ports, and reads the arrival and the transition
+at the port. The values are taken at nominal delay, as write_timing_model
+gave them, because the top derates the view's arcs as its own cells. The
+fast view takes the early arrival and the early transition, the slow and
+typical views the late ones. This replaces the joined write_timing_model
+tables and the shifted early arrival described under Fix.
+
+The tables now hold the wire inside the level, so each output is written
+with a capacitance of zero. OpenSTA adds a driving pin's own capacitance to
+its load, and the old value (21.1 fF at scan_out[16], the wire to the pin)
+would have been counted twice.
+
+We found one hazard on the way. OpenSTA reduces a net's parasitics with the
+loads that it has at that moment and keeps the reduction over a later
+set_load. On e03 at SS and a clock slew of 40 ps, cfg_rdata[20] read
+498.6 ps with 1 fF set after the net had been reduced at the SDC's 10 fF,
+and 474.0 ps in a session that had 1 fF from the start. views.tcl therefore
+reads the output nets again after every change of load, from a copy of the
+SPEF that holds only them, or estimates them again for the placed
+partition. The session fails when a net of an output is missing from that
+copy or two outputs with arcs share a net. With scan_out[16]'s net taken out
+of t10's SPEF, the fast session of the top stops with ``views: 179 of 180
+output nets found`` and leaves no view.
+
+Against sessions with the load set from the start (e03, every output at one
+load of its table), the new tables agree within 0.001 ps for arrival and
+transition at 1.44 and 23.04 fF at SS (clock slews 40 and 400 ps), at
+5.76 fF at FF (early values, clock slew 100 ps) and, for the placed
+partition, at 46.08 fF at SS. e03's own views were off by up to 77.4 ps in
+arrival at the same points (scan_out[2] at 23.04 fF, SS). That pin's net
+holds 9.8 fF with a segment of 1,535 ohm between its BUFx16f driver and
+the pin.
+
+Results
+-------
+
+The top's views of t10 were written again with the new views.tcl and e03's
+partition views, and checked as in the section above. The partition's views
+were written from e03's database and SPEF and checked with ``make
+view-check`` against t10 (partition 0 flat), which had not been run on
+these levels before. The columns before the change are the figures of the
+section above for the top, and e03's views for the partition (the old
+views.tcl writes the same slow view again).
+
+The top, view minus flat (ps), with the worst port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup SS, before
+     - Setup SS, after
+     - Hold FF, before
+     - Hold FF, after
+   * - stream in
+     - -2.4
+     - -2.4 (in_data[0])
+     - -0.5
+     - -0.5 (in_valid)
+   * - stream out
+     - -1.4
+     - +1.1 (in_ready)
+     - -3.3
+     - +0.9 (out_data[118])
+   * - register in
+     - +7.8
+     - +7.8 (reg_wdata[12])
+     - -6.2
+     - -6.2 (reg_wdata[27])
+   * - register out
+     - -2.7
+     - +2.4 (reg_rdata[15])
+     - -6.0
+     - +1.5 (reg_rdata[10])
+   * - scan_in[15:0]
+     - -3.0
+     - -3.0 (scan_in[14])
+     - -1.6
+     - -1.6 (scan_in[15])
+   * - scan_out[15:0]
+     - -3.3
+     - -0.1 (scan_out[0])
+     - -1.6
+     - +0.9 (scan_out[15])
+   * - scan_in[16]
+     - -2.0
+     - -2.0
+     - +0.7
+     - +0.7
+   * - scan_out[16]
+     - -23.0 (fails)
+     - +1.2
+     - -21.6 (fails)
+     - +1.4
+   * - core_rst_n
+     - +0.1
+     - +0.1
+     - no hold check
+     - no hold check
+   * - reg_rst_n
+     - +0.1
+     - +0.1
+     - no hold check
+     - no hold check
+
+Both corners now pass. scan_out[16] reads 661.2 ps through the slow view
+against 660.0 ps flat, and its slow view gives a fall transition of
+187.7 ps at 10 fF and a 40 ps clock slew, the slew at the pin in the flat
+path. The flat figures and the inputs are the same as before the change.
+Written on the new partition views instead, the top's slow and fast views
+come out the same.
+
+The partition, worst slack of each group through the view minus flat (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup SS, before
+     - Setup SS, after
+     - Hold FF, before
+     - Hold FF, after
+   * - amp out
+     - +1.1
+     - +0.8
+     - -0.5
+     - 0.0
+   * - cfg in
+     - +0.2
+     - +0.2
+     - +0.8
+     - +0.8
+   * - cfg out
+     - +2.4
+     - -1.4
+     - -1.6
+     - -0.3
+   * - core in
+     - +0.5
+     - +0.5
+     - +1.1
+     - +1.1
+   * - rec in
+     - 0.0
+     - 0.0
+     - +1.0
+     - +1.0
+   * - scan out
+     - +1.4
+     - +1.1
+     - +4.4
+     - -0.4
+   * - step in
+     - +0.7
+     - +0.7
+     - +0.7
+     - +0.7
+
+The check compares the worst pin of each group, which hid most of the old
+error. Pin by pin, from the check's own tables, five of the sixteen scan_out
+pins read 40.2 to 52.7 ps less setup slack through e03's slow view than
+flat (scan_out[10] worst), and scan_out[3] 15.0 ps more hold slack at FF.
+With the new views every scan_out pin is within 2.0 ps at SS and 0.6 ps at
+FF. amp_data[3] still reads 13.8 ps less setup slack through the view
+(12.6 ps before) and 7.0 ps more hold slack at FF (5.5 ps before). There,
+the flat path shows 3.4 fF on the partition's last driver, while the
+partition's SPEF gives that net 5.4 fF alone. We did not find why.
+
+Both negative cases still fail as they must. The top's fails in seven of
+the eight timed groups, as before::
+
+    FAIL top_view_check: stream out: hold arrival 795.7 ps through the view, 412.4 ps flat at in_ready
+    FAIL top_view_check: scan out reg: hold arrival 571.1 ps through the view, 358.3 ps flat at scan_out[16]
+
+and the partition's in all seven::
+
+    FAIL view_check: amp out: worst hold slack 200.1 ps through the view, 21.9 ps flat
+    FAIL view_check: scan out: worst hold slack 223.3 ps through the view, 39.1 ps flat
+
+A session of views.tcl on three threads took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - kdm_part (e03), SS
+     - 2 min 23 s
+     - 2 min 30 s
+   * - kdm_part (e03), FF and TT
+     - not run
+     - 2 min 23 s and 2 min 32 s
+   * - kdm_top (t10), SS, FF and TT
+     - 75 s, 76 s and 56 s
+     - 73 s, 71 s and 72 s
+
+The machine was shared, and a second session of the same script took
+3 min 2 s for the partition at SS and 62 s for the top at SS and FF. The
+partition's session peaks at 2.2 GB. The top's check took 12 minutes
+48 seconds for both corners and its negative case 6 minutes 55 seconds, the
+partition's 6 minutes 22 seconds and 2 minutes 46 seconds.
+
+The figures come from::
+
+    KDM_VIEW_CORNER=slow KDM_VIEW_ODB=<e03>/6_final.odb KDM_VIEW_SPEF=<e03>/6_final.spef \
+        KDM_VIEW_SDC=constraints/kdm_part.func.sdc KDM_VIEW_TREE=1 KDM_VIEW_LEF=1 \
+        KDM_VIEW_LIBS="<WC_NLDM_LIB_FILES> <SRAM views>" \
+        KDM_VIEW_DIR=<part area> openroad -exit -no_init -threads 3 flow/scripts/views.tcl
+    make view-check view-check-negative VIEW_CHECK_VIEWS=<part area> \
+        CHECK_TOP_FINAL=<t10> CHECK_PART_FINAL=<e03> CHECK_OUT=<part area>
+    make top-view-check top-view-check-negative TOP_VIEW_CHECK_VIEWS=<top area> \
+        CHECK_TOP_FINAL=<t10> CHECK_PART_FINAL=<e03> CHECK_OUT=<top area>
+
+with the other corners and the top's views written as before. <e03> is a
+copy of e03's final results (database, SPEF, netlist), because the ECO's
+build area is being run again. The before column of the partition comes
+from ``make view-check`` with VIEW_CHECK_VIEWS set to e03's views.
+
+Not checked:
+
+* The placed partition's views (KDM_VIEW_TREE=0) were written once at SS
+  and compared with a session at one load only, not with ``make
+  view-check``.
+* Output transitions are still not compared by either check.
+* Loads below the first index of a table are extrapolated. Template 2
+  starts at 11.52 fF, and the top's SDC puts 10 fF on scan_out[16].
+* The early transition in the fast view and the zero output capacitance
+  have not been tried in the top's own flow (placement and repair on the
+  new views).

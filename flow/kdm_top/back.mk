@@ -108,10 +108,10 @@ top-final: $(BACK_RESULTS)/6_final.odb
 # just repaired on extracted parasitics. What the detailed router leaves is
 # mended (eco_route_mend.tcl), and the final report and GDS are ORFS's own
 # steps. The views and the hand-off come from there.
-ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
-ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
-ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
-ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
+ECO1_WORK ?= $(KDM_ROOT)/build/kdm_top_eco1
+ECO1_RESULTS = $(ECO1_WORK)/results/$(PLATFORM)/kdm_top/base
+ECO1_LOGS = $(ECO1_WORK)/logs/$(PLATFORM)/kdm_top/base
+ECO1_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO1_WORK)
 ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 $(BACK_KEYS)/eco.key: FORCE
@@ -121,22 +121,47 @@ $(BACK_KEYS)/eco.key: FORCE
 $(BACK_KEYS)/eco_route.key: FORCE
 	@$(call back_key,$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(PRE_GLOBAL_ROUTE_TCL),ECO_GLOBAL_ROUTE_ARGS $(TOP_GRT_VARS))
 
-$(ECO_RESULTS)/4_cts.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
+$(ECO1_RESULTS)/4_cts.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO1_RESULTS)/
+	$(ECO1_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
-	grep -E 'FLW-097' $(ECO_LOGS)/6_0_eco.log
+	grep -E 'FLW-097' $(ECO1_LOGS)/6_0_eco.log
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_cts.odb $(BACK_KEYS)/eco_route.key
-	$(ECO_ORFS) 'GLOBAL_ROUTE_ARGS=$(ECO_GLOBAL_ROUTE_ARGS)' do-5_1_grt do-5_2_route
-	$(ECO_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/4_cts.odb $(BACK_KEYS)/eco_route.key
+	$(ECO1_ORFS) 'GLOBAL_ROUTE_ARGS=$(ECO_GLOBAL_ROUTE_ARGS)' do-5_1_grt do-5_2_route
+	$(ECO1_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
 		RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend run > /dev/null
-	grep -E 'FLW-099' $(ECO_LOGS)/5_2_route_mend.log
-	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'FLW-099' $(ECO1_LOGS)/5_2_route_mend.log
+	$(ECO1_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-finish
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb
+	$(ECO1_ORFS) do-finish
+
+# The second stage mends what the first stage's new route left, on its
+# routed block, with an incremental reroute (eco_touch.tcl), in the work
+# area that the views, the checks and signoff read.
+ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
+ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
+ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
+
+$(BACK_KEYS)/eco_touch.key: FORCE
+	@$(call back_key,$(TOP_DIR)/eco_touch.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(TOP_DIR)/port_skew.tcl \
+		$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl $(SDC_FILE),)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb $(BACK_KEYS)/eco_touch.key
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) KDM_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco_touch.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
+	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend run > /dev/null
+	grep -E 'FLW-099' $(ECO_LOGS)/6_0_eco_mend.log
+	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill run > /dev/null
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(KDM_PART_VIEWS)/kdm_part.gds
 	$(ECO_ORFS) do-gds

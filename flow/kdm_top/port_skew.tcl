@@ -22,13 +22,14 @@
 # Clock pins of the registers on port paths of one clock, without the
 # partitions' pins, whose arrival inside the partition the view gives.
 proc kdm_port_register_pins { clock_name } {
-  # In mission mode: the ECO leaves scan_en free for its hold repair, which
-  # would make every flop of a chain a port register.
+  # In mission mode: the ECO leaves scan_en (and in its second stage
+  # test_mode) free for its repairs, which would make every flop of a chain,
+  # or every flop behind the reset gating, a port register.
   set pins [dict create]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $::kdm_free_test_pins]
   set data [concat [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -trace_arcs enabled] \
               [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled]]
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports $::kdm_free_test_pins]
   foreach pin $data {
     if { [get_pins -quiet [get_full_name $pin]] eq "" } {
       continue
@@ -117,7 +118,11 @@ proc kdm_delay_chain { source count x y touched_var } {
   set master [[ord::get_db] findMaster $::kdm_skew_buffer_master]
   set from_net $source
   for { set i 0 } { $i < $count } { incr i } {
+    # Names left by an earlier stage are skipped.
     set name "port_skew_buf_[incr ::kdm_port_skew_count]"
+    while { [$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL" } {
+      set name "port_skew_buf_[incr ::kdm_port_skew_count]"
+    }
     set buffer [odb::dbInst_create $block $master $name]
     set new_net [odb::dbNet_create $block "${name}_net"]
     $new_net setSigType CLOCK
@@ -151,7 +156,12 @@ proc kdm_tree_walk { net devs ports_var order_var } {
     if { ![string match BUF* [[$inst getMaster] getName]] } {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
+    set output "NULL"
+    foreach term [$inst getITerms] {
+      if { [$term isOutputSignal] } {
+        set output [$term getNet]
+      }
+    }
     if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
       continue
     }
@@ -184,7 +194,7 @@ proc kdm_branch_balance { clock_name mean window pins touched_var } {
     set net [[$buffer findITerm A] getNet]
     set skip 0
     set driver [kdm_net_driver $net]
-    while { $driver ne "" } {
+    while { $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
       if { [lsearch -exact $done [[$driver getInst] getName]] >= 0 } {
         set skip 1
         break
@@ -225,7 +235,7 @@ proc kdm_branch_balance { clock_name mean window pins touched_var } {
       # From the grandparent's net: the parent's delay and its wire are left
       # out, the wire from the grandparent's driver comes in.
       set parent [kdm_net_driver $net]
-      if { $parent eq "" } {
+      if { $parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]] } {
         continue
       }
       set grand_net [[[$parent getInst] findITerm A] getNet]
@@ -356,6 +366,8 @@ proc kdm_port_skew_balance { clock_name window reach_um } {
 }
 
 set ::kdm_port_skew_count 0
+# Test pins that the caller leaves without case analysis
+set ::kdm_free_test_pins {scan_en}
 # Delay of a wire in the strip at SS, ps per um, about
 set ::kdm_skew_wire_ps_um 1.5
 # Delay of one BUFx2 driving one clock pin at SS, about
