@@ -100,7 +100,8 @@ no file is given.
      - tests/cases/withdrawn_macro.v, a netlist with one instance of the
        macro, which must give exit code 1
 
-The README records ``make withdrawn-check`` as clean on e01 and t02. We ran the
+The README records ``make withdrawn-check`` as clean on e01 and t02, and
+``make withdrawn-check-final`` names every final file of both levels. We ran the
 script again on the archived files of those runs (the partition's LEF, its
 Liberty at SS, TT and FF, its final netlist, DEF and GDS, and the top's final
 netlist, DEF, GDS, LEF and slow Liberty)::
@@ -128,25 +129,27 @@ A staging read must reach the lane's input register within 3 cycles, as the
 
    * - Cycle
      - Register loaded at the end of the cycle
+     - e03 slack (ps), signed off
      - e01 slack (ps)
-     - p07 slack (ps)
    * - 1
      - pair read address register, into the macros' pins
+     - +694.7 (write data)
      - +660.5
-     - +696.0 (write data)
    * - 2
      - staging read register, after the macro and the pair mux
+     - +642.3
      - +649.7
-     - +648.6
    * - 3
      - lane input register
+     - +498.4
      - +559.6
-     - +550.9
 
 The slacks are the worst path of each stage at SS from the routed partition
 and its extracted parasitics (``make -f flow/kdm_part_back.mk part-rebank``,
-rebank record). In e01 the macro's clock-to-output takes 239.8 ps of cycle 2
-and the pair mux three gates and 153.1 ps. The macro has a typical Liberty
+rebank record; e03's paths are in runs/excerpts/kdm_part_e03_rebank_paths.txt).
+e03 is the partition on the frozen outline whose whole signoff run passes.
+The macro's clock-to-output takes 239.8 ps of cycle 2 and the pair mux
+three gates and about 150 ps in both runs. The macro has a typical Liberty
 view only, derated by 10% each way, so every figure through the macro is an
 estimate.
 
@@ -155,13 +158,17 @@ follows every read from the macro pins and requires that it reaches the lane
 input register exactly 3 cycles after its address register. It runs in all
 eleven bench runs and has never fired. The netlists carry no assertion, but
 the same bench runs pass in the sign-off gate simulation of the partition's
-synthesized and routed netlists (whole runs of p07 and e01).
+synthesized and routed netlists (whole runs of p07, e01 and e03).
 
 
 Open items
 ==========
 
-* The three M4 spacing violations between abutting staging macros remain in
-  e01 (signoff/pending) until the partition is routed with the gap.
+* The three M4 spacing violations between abutting staging macros of e01
+  are gone: the frozen outline stacks the macros with two rows between them,
+  and e03's routing and drc checks are clean. The detailed router still
+  reports one M4 short inside the obstruction of g_pair[0].u_left, which
+  signoff does not see because it takes the macros as black boxes (design
+  review I-9).
 * No slow or fast view of the 128x64 macro exists in the kit, so the staging
   read's slack at SS rests on the derated typical view.
