@@ -18,8 +18,12 @@ The views are written from the routed databases of both levels by
 ``make views``, which collects them in build/handoff. Each Liberty view is
 written in a session of its own with one corner loaded, from the level's
 extracted parasitics and an SDC without a driving cell on the clock ports.
-The first routed pass (partition e01, top t02) is not signed off, and its
-open items are listed in the README.
+Input checks are measured at every pair of data and clock slews, and every
+output's delay and transition tables at every load of the table with that
+load on the port, so the tables hold the wire inside the level and the
+output pins carry no capacitance of their own. The partition's views (e03)
+come from a signed-off run; the top's views do not yet, and the README
+lists what is open.
 
 .. list-table::
    :header-rows: 1
@@ -81,18 +85,65 @@ Ports and pins
 The south pins are on M5, interleaved in the spine's bit order, with
 in_data[i] beside out_data[i] and bit 0 at the west end. in_valid, in_ready,
 core_clk, core_rst_n and out_valid stand between bits 63 and 64, with core_clk
-on the die's centre line. With the current partition outline the die is
-730.08 x 365.04 um and the south pitch is 2.736 um. The west and east pins are
+on the die's centre line. On the frozen outline the die is 709.344 x 354.672 um. The west and east pins are
 on M4 at 0.192 um, within the bottom 24 um of the edge. out_data[2i+1:2i]
 carries lane i. The pin order view gives all positions. The outline is frozen
-with the RTL at 709.344 x 354.672 um (plan, section Frozen outline); the
-figures above are those of the first routed pass, which was built on the
-earlier outline, and the pin order view will be written again from the
-frozen one.
+with the RTL (plan, section Frozen outline), and the pin order view is
+written from the routed top.
 
 Each data port is registered next to its pins. The block is timed with the
 input and output delays, drivers and loads of the plan (section Timing
 budgets), and the chip's paths to and from the block must fit within them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Group
+     - Budget outside the block
+     - Driver and load assumed
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - stream in
+     - 515 ps of the core_clk period, from the mean clock arrival of the
+       port registers
+     - BUFx2 driver
+     - +139.1 (in_data[125])
+     - -45.9 (in_data[58])
+   * - stream out
+     - 460 ps
+     - 5 fF
+     - +350.9 (in_ready)
+     - +27.8 (out_data[73])
+   * - register in
+     - 2.5 ns of the reg_clk period
+     - BUFx2 driver
+     - +2,129.6
+     - +18.1
+   * - register out
+     - 2.5 ns
+     - 10 fF
+     - +2,113.8
+     - +57.5
+   * - scan in
+     - shift budgets of the plan
+     - BUFx2 driver
+     - +160.5
+     - -52.8 (scan_in[7])
+   * - scan out
+     - shift budgets of the plan
+     - 10 fF
+     - +17.2 (scan_out[1])
+     - +141.8
+
+The slacks are those of the top's partial signoff run on t10e1 in mission
+mode (``python3 scripts/port_slack.py`` on its output), which is not a
+signed-off layout: both hold misses at the stream and scan inputs come from
+port registers clocked late against the mean (port skew 111.4 ps in that
+run), and are open. The insertion delay of core_clk from the pin to the
+port registers averages 621.8 ps at SS, 470.7 ps at TT and 385.2 ps at FF
+in that run; the chip's tree must see the block's clock pin as a sink with
+that latency.
 
 
 Clocks and resets
@@ -137,8 +188,9 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9: M8
 straps of 1.6 um with each rail every 5.4 um, and M9 straps of 3.2 um with
 each rail every 40 um, the columns centred on the die. The chip must provide
 nothing below M9 over the block. The partitions inside take power on M5. The
-grid is designed for about 470 mW at TT, eight partitions of 55.6 mW (e01)
-and the strip.
+block draws 456.9 mW at TT (signoff power of t10e1), of which each partition
+55.6 mW (e03). The static drop is VDD 1.466% and VSS 1.514% at the top
+(t10e1) and VDD 0.372% and VSS 0.396% inside a partition (e03).
 
 The block's static IR-drop budget (plan, section Power) assumes this feed
 model, which the chip must provide:
@@ -152,5 +204,6 @@ model, which the chip must provide:
 Status
 ======
 
-What is not yet signed off, and the best figures so far, are listed in the
-README's status table.
+kdm_part is signed off (e03). kdm_top is not: its setup, hold, slew,
+capacitance and port skew misses and the checks not yet run on it are listed
+in the README, with the best figures so far.

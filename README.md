@@ -8,59 +8,56 @@ block's leading 16 bits, and decodes 64 blocks side by side, so that it emits
 level (kdm_top) with eight copies of one hardened partition (kdm_part), on
 the memory release that withdraws the 256x64 SRAM macro.
 
-![kdm_top after routing, run t02](doc/img/kdm_top_route.png)
+![kdm_top after routing, run t10e1](doc/img/kdm_top_route.png)
 
-kdm_top after routing (run t02 of the first pass, M3 to M7 drawn): eight
-routed partitions in one row over the strip of top logic. The routed
-partition of that pass (e01) is in `doc/img/kdm_part_route.png`.
+kdm_top after routing (t10e1, the first stage of its ECO, M3 to M7 and cell
+outlines drawn): eight routed partitions in one row over the strip of top
+logic, on the frozen outline. The routed partition (e03) is in
+`doc/img/kdm_part_route.png`; both pictures are drawn from the GDS by
+`flow/scripts/gds_picture.py`.
 
-**Status: not signed off.** The partition was built again on the frozen outline (p08) and mended by
-an ECO in three rounds (e02). Its whole `signoff` run passes timing (setup
-+3.3 ps at SS, hold +9.3 ps at FF), size, static drop, slew and capacitance,
-equivalence, gate simulation and the bench, and fails on routing, DRC and
-LVS: the ECO extracted parasitics in its own session after each round's
-detailed route, which drops the router's patch wires, so e02's database and
-GDS lack them. The ECO now writes each round's routed block before its
-extraction and fills it in a session of its own (commit 479e38d); the run
-of that ECO on p08 (e03) had not finished when these figures were taken. The top has been built again on
-the frozen outline with the finer grid (t10): its global route still
-overflows (612 at a 15% derate on M2 to M5), and detailed routing ended with
-no violation. A partial signoff run before its ECO passes the static drop
-(VDD 1.466%, VSS 1.514% against 2.0%) and power, and leaves setup
-(-97.6 ps), hold (-93.5 ps), 211 slews and port skew (80.7 ps against
-57 ps) open. Its ECO and whole signoff run are still to run.
+**Status: kdm_part signed off; kdm_top not signed off.** The partition on
+the frozen outline (p08 with ECO e03) passes its whole `signoff` run and the
+release bars (SIGNOFF PASS, 29 checks): setup +3.3 ps at SS, hold +9.3 ps at
+FF, clean routing, DRC and LVS. The top is not signed off. Its global route
+reaches no overflow once the router gets up to 50 congestion rounds (g50 on
+t10's clock tree), and its ECO has two stages: the first (t10e1) repairs
+t10's placement and routes it again, and its partial signoff run leaves
+setup -432.2 ps, hold -56.1 ps, 460 slews and a port skew of 111.4 ps, so a
+second, incremental stage (t10e2) was started; the figures below are those
+of t10e1 unless a row names another run.
 
 ## Targets and measured results
 
-Figures come from the runs named, recorded in `runs/`. p08, e02, t04 to t10 were built with the scripts of commit 458c49c
-(t10 with the partition's views of p08, written by the present views.tcl),
-and the signoff run of e02 ran on them; e01 and t02 are the first pass's
-(scripts of da094f1, figures of 6307aac).
+Figures come from the runs named, recorded in `runs/`: p08, e03, t10 and
+t10e1 were built with the scripts of the commits named in `runs/README.rst`;
+e01 and t02 are the first pass's (scripts of da094f1, figures of 6307aac).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 amplitudes per cycle (goal >= 63.9) | 64.00 | bench +test=workload (signoff e01) |
-| Input rate | about 107 bits per cycle (goal >= 106.5) | 106.67 | bench +test=workload (signoff e01) |
-| Staging read to lane input register | within 3 cycles | exactly 3, asserted in every bench run; worst stage +559.6 ps at SS | RTL assertion, `runs/rebank.rst` (e01) |
-| Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels | `make withdrawn-check` (e01, t02) |
-| Setup at SS, 875 MHz, kdm_part | no violation | +3.3 ps | signoff e02 |
-| Hold at SS and FF, kdm_part | no violation | +9.3 ps | signoff e02 |
-| Static IR drop, kdm_part | at most 0.5% per rail | passes (M5 pins every 2.7 um) | signoff e02 |
-| Partition size | about 83,000 cells (166,000 locked ceiling) | 82,349 without buffers and ties, 88,121 synthesized | signoff e02 |
-| Partition utilization | 54% routed | 54% of the core (final report of p08) | p08 |
-| Partition routing, DRC, LVS | clean | fails: patch wires dropped by the ECO's own extraction (see Open) | signoff e02 |
-| Setup and hold, kdm_top | no violation | t10 before its ECO: setup -97.6 ps at SS (98 endpoints), hold -93.5 ps at SS and -81.5 ps at FF | signoff --only on t10 (`runs/excerpts/kdm_top_t10_pre_eco_signoff.txt`) |
-| Port skew, kdm_top | at most 57 ps | 80.7 ps at SS on 25 of 276 port registers (t10 before ECO); t02 180 ps | signoff --only on t10 |
-| Flat timing across both levels | no violation | t02 with e01: func setup -450.8 ps at SS, hold -175.7 ps at SS and -171.7 ps at FF | `make flat-timing` (e01, t02) |
-| Partition views against flat timing | within about 10 ps | within 7.1 ps on every port group at SS and FF | `make view-check` on t02 with views of e01 written by the present views.tcl (`runs/view_accuracy.rst`) |
-| Global route of the top | no overflow before detailed routing | 612 (t10), 524 (t09), 1,513 (t04 at a 25% derate); t02 326 on the first outline | `runs/top_frozen_outline.rst` |
-| Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% with the bump feed points (t02: 9.65%, 13.0%) | signoff --only on t10 |
+| Throughput | 64 amplitudes per cycle (goal >= 63.9) | 64.00 | bench +test=workload (signoff e03) |
+| Input rate | about 107 bits per cycle (goal >= 106.5) | 106.67 | bench +test=workload (signoff e03) |
+| Staging read to lane input register | within 3 cycles | exactly 3, asserted in every bench run; stages +694.7, +642.3, +498.4 ps at SS | RTL assertion, part-rebank on e03 (`doc/technology_change.rst`) |
+| Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels | `make withdrawn-check-final` (e03, t10e1) |
+| kdm_part sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | signoff e03 (`runs/excerpts/kdm_part_e03_signoff.txt`, `kdm_part_e03_release.txt`) |
+| Setup at SS, 875 MHz, kdm_part | no violation | +3.3 ps | signoff e03 |
+| Hold at SS and FF, kdm_part | no violation | +9.3 ps | signoff e03 |
+| Static IR drop, kdm_part | at most 0.5% per rail | VDD 0.372%, VSS 0.396% | signoff e03 |
+| Partition size | about 83,000 cells (166,000 locked ceiling) | 82,349 without buffers and ties, 88,121 synthesized | signoff e03 |
+| Partition utilization | 54% routed | 54% of the core | final report of p08 |
+| Partition routing, DRC, LVS | clean | clean; the router's own report keeps one M4 short inside a staging macro's obstruction, which signoff does not see | signoff e03 |
+| Setup and hold, kdm_top | no violation | setup -432.2 ps at SS (102 endpoints), hold -56.1 ps at FF (215 endpoints); t10 before ECO -97.6 ps and -81.5 ps | partial signoff of t10e1 (`runs/excerpts/kdm_top_t10e1_signoff.txt`) |
+| Slew and capacitance, kdm_top | none over | 460 slews (worst 1.778 ns on the inverted test_mode net), 19 capacitances | partial signoff of t10e1 |
+| Port skew, kdm_top | at most 57 ps | 111.4 ps at SS (t10: 80.7 ps, t02: 180 ps) | partial signoff of t10e1 |
+| Global route of the top | no overflow before detailed routing | 0 after 34 rounds on t10's tree (g50); 5 gcells one track over on t10e1's repaired block after 30 rounds; t10 612 after 10 | `runs/top_frozen_outline.rst` |
+| Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff on t10 and t10e1 |
 | IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | scripts/ir_sum.py on e02 and t10 |
-| SLVT share | at most 28% of cells | kdm_part 1.09%, kdm_top own 5.22%, both levels 1.20% | `make vt-share` (e01, t02) |
-| Channels at the top | at most 12 um | 4.32 um | `make routed-floorplan-check` (t02) |
-| Top size | about 13,000 cells planned (26,000 locked) | 17,348 at synthesis | synthesis of t10 |
-| Die area | kdm_part at most 27,516 um2, kdm_top at most 251,585 um2 | 83.808 x 328.32 um = 27,516 um2; 709.344 x 354.672 um = 251,585 um2 | p08, t10 |
-| Stuck-at fault coverage of kdm_part under full scan (own estimate) | reported | 99.44% fault coverage, 100.00% test coverage, 6,497 patterns | `make fault-coverage` on e01 (`runs/fault_coverage.rst`) |
+| Top size | about 13,000 cells planned (26,000 locked) | 17,340 at synthesis | signoff of t10e1 |
+| Die area | kdm_part at most 27,516 um2, kdm_top at most 251,585 um2 | 27,516 um2 and 251,585 um2 | p08, t10 |
+| Partition views against flat timing | within about 10 ps | see `runs/view_accuracy.rst` | `make view-check` |
+| Top views against flat timing | within about 10 ps per port group | every group within 7.8 ps on t10 with output tables measured at the port | `make top-view-check` (`runs/view_accuracy.rst`) |
+| Two-cycle class-size writes | proved | proved by k-induction; fails on a mutated block | `make mcp-proof`, `make mcp-proof-negative` |
+| Stuck-at fault coverage of kdm_part under full scan (own estimate) | reported | 99.43% fault coverage, 100.00% test coverage | `make fault-coverage` on e03 (`runs/fault_coverage.rst`) |
 
 ## RTL freeze
 
@@ -83,47 +80,54 @@ Closed:
   Coverage passes (100% of lines and branches in kdm_part, 99.7% and 99.0%
   in kdm_top). Mutants: kdm_top 30 of 30 and 20 of 20; kdm_part passes its
   bars with four survivors, each argued equivalent in `tb/README.rst`.
-- Scan: the partition's 16 chains stitched by location; the top's 16
-  core_clk chains linked through the partitions in the RTL, with the strip's
-  flops added at their ends, and a reg_clk chain. A scan description for a
-  test tool is written with the views (`make scan-description`), and the
-  partition's stuck-at coverage is estimated by our own fault simulator.
-- The top's rtl and equiv findings of the first pass: Yosys packs the
-  selector's class-size and partial-count arrays into rows, now under
-  `[[retimed]]`, and the scan links in the RTL leave no partition pin
-  rewired (both checks pass every item on a placed top of the new RTL).
-- The partition's timing views agree with flat timing within 7.1 ps
-  (`make view-check`, design review I-4).
-- kdm_part on the frozen outline: timing, size, static drop, slew and
-  capacitance pass in its whole signoff run (e02), with 990 spare cells.
+- kdm_part on the frozen outline: SIGNOFF PASS in its whole run and with
+  the release bars (e03), with 990 spare cells. The ECO writes its routed
+  block before extracting, which keeps the router's patch wires (design
+  review I-7).
+- Scan: the partition's 16 chains and the top's 17, the shift simulation of
+  the partition's final netlist (`make scan-shift-part`, 16 chains, 9,041
+  flops), a scan description for a test tool, and the partition's stuck-at
+  coverage from our own fault simulator (99.43%, e03).
+- The class-size writes' two-cycle paths in the top's SDC, proved on the
+  configuration block (`make mcp-proof`, design review I-8).
+- Timing views: both levels' Liberty tables are measured with the load on
+  each output port, and the top's views agree with flat timing within
+  7.8 ps on every port group (t10). The withdrawn macro is in no netlist,
+  view or GDS of either level.
+- The top's static drop with the new grid (VDD 1.466%, VSS 1.514%), and the
+  sum with the partition's (VDD 1.838%, VSS 1.910%).
 
 Open (`signoff/pending`, and `runs/`):
 
-- kdm_part (e02): routing, DRC and LVS. extract_parasitics in the ECO's
-  session dropped the detailed router's patch wires (Min_Area on M2 15,908,
-  V1 enclosure 18,955 and corner-spacing faults), and one M4 short at a
-  staging macro's edge is left; `runs/partition_frozen_outline.rst`.
-- kdm_top: the global route of the strip still overflows (612 in t10). The
-  track budget (`runs/top_track_budget.rst`) puts the busiest cut west of
-  the centre, where the selector's own logic makes up most of the demand;
-  five placement changes judged at global route made it worse
-  (`runs/top_frozen_outline.rst`), so the top went to detailed routing from
-  this state, which ended with no violation. Before its ECO it misses
-  setup by 97.6 ps and hold by 93.5 ps, has 211 slews over and a port skew
-  of 80.7 ps; its ECO, views and whole signoff run are still to run.
-- Own checks on the new layouts (flat timing, view check, routed
-  floorplan, SLVT share) wait for the top. The IR sum passes on e02 and t10
-  (VDD 1.838%, VSS 1.910%).
-- The top's size against its 26,000 planned cells is within the 1.5 times
-  that the limits allow (17,348 at synthesis).
-- CI: the bench now runs beside placement; the last fresh-clone run took
-  47.5 minutes before that change.
+- kdm_top is not signed off. The first stage of its ECO (t10e1) repaired on
+  t10's wires and then routed again, and the new route undid much of the
+  repair: setup -432.2 ps at SS, hold -56.1 ps at FF, 460 slews, 19
+  capacitances, port skew 111.4 ps and 11 clock pins over 60 ps at TT. The
+  second, incremental stage (t10e2, `flow/kdm_top/eco_touch.tcl`) works on
+  t10e1's own parasitics; it had not finished when these figures were
+  taken. No whole signoff run of the top exists on the frozen outline, so
+  its drc, lvs, routing, gatesim, equiv and rtl checks have not been run on
+  t10e1.
+- The global route of the top reaches no overflow on t10's tree after 34
+  congestion rounds (g50), but the ECO's repaired block still has 5 gcells
+  one track over after 30 rounds; the requirement of no overflow before
+  detailed routing is not met on the final top (design review I-1).
+- Flat timing across both levels on t10e1: setup -432.2 ps at SS, as in the
+  top's own timing (`make flat-timing`).
+- The partition's routed utilization is 54.4% against the 54% that the
+  routed floorplan check holds it to (e03, with the ECO's hold buffers and
+  the spare cells); the check fails.
+- The detailed router's report of e03 keeps one M4 short inside staging
+  macro g_pair[0].u_left's obstruction, which signoff does not see (design
+  review I-9).
+- The top's size against its planned 13,000 cells: 17,340 at synthesis,
+  within the locked 26,000.
 
 ## Using it
 
 The tools are those of the machine: `signoff` (the project's sign-off
 command, a required tool: only SIGNOFF PASS is signed off), OpenROAD with
-OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Python 3
+OpenROAD-flow-scripts, Yosys, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, Python 3
 with pytest and numpy.
 
 | Command | What it does |
@@ -134,6 +138,8 @@ with pytest and numpy.
 | `make part-gds`, `make top-gds` | one level to GDS |
 | `make own-negative` | every own check against its bad inputs |
 | `make view-check` | the partition's Liberty views against flat timing of the routed top, per port group at SS and FF |
+| `make top-view-check` | the top's Liberty views against flat timing of the top with its eight partitions, port by port at SS and FF |
+| `make mcp-proof` | proves the top SDC's two-cycle class-size paths on the configuration block (SymbiYosys) |
 | `make fault-coverage` | the partition's stuck-at coverage under full scan from our own fault simulator (`tools/faultsim`) |
 | `make scan-description` | each level's scan chains by instance, for a test tool, into `build/handoff/` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
