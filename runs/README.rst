@@ -204,7 +204,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t10
      - kdm_top
-     - frozen outline, routed; ECO running
+     - frozen outline, routed
      - -97.6 before ECO (ECO session, SS)
      - n/a
      - 674 endpoints before ECO
@@ -213,6 +213,28 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,348
      - n/a
      - 17.2% of strip (placed)
+   * - g50
+     - kdm_top
+     - t10's tree, global route with up to 50 congestion rounds
+     - n/a
+     - n/a
+     - n/a
+     - 0 after 34 rounds
+     - not routed
+     - 17,348
+     - n/a
+     - n/a
+   * - t10e1
+     - kdm_top
+     - ECO stage 1: t10's placement repaired, routed again (30 rounds)
+     - -432.2 (partial signoff, SS)
+     - n/a
+     - -56.1 (partial signoff, FF)
+     - 5 gcells (2D), 510 (layers)
+     - 0
+     - 17,340
+     - 3,243
+     - n/a
 
 Records:
 
@@ -230,6 +252,6 @@ Records:
   analysis of t02: the track budget of the strip, the static drop from feed
   point to partition pin, and the partition views against flat timing.
 * partition_frozen_outline.rst covers p08, e02 and e03, and
-  top_frozen_outline.rst the top's trials t04 to t09 and t10.
+  top_frozen_outline.rst the top's trials t04 to t09, t10, g50 and t10e1.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

@@ -255,3 +255,16 @@ reaches the strip's reset gating through one INVx1, whose net has the
 stage (flow/kdm_top/eco_touch.tcl) works on t10e1's routed block with its
 own parasitics, applies the list, leaves test_mode free during repair,
 balances the port registers again and routes only the changed nets again.
+
+ECO of t10, second stage (t10e2)
+================================
+
+The second stage was first written as an incremental reroute of the changed
+nets on t10e1's routed block. Its repair on t10e1's own parasitics (with the
+dont-use list, test_mode free and the port registers balanced again, 31.4 ps
+by the session's estimate against 104.6 ps) changed 1,712 cells, among them
+1,082 hold buffers and 194 repair buffers, and marked 21,840 nets for the
+incremental global route, which ran for over 30 minutes in maze routing
+without an end and was stopped. The second stage now runs eco.tcl again on
+t10e1 (``KDM_ECO_STAGE=2``) and routes the result again from the global
+route, as the first stage did.

@@ -138,30 +138,32 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/4_cts.odb $(BACK_KEYS)/eco_route.ke
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb
 	$(ECO1_ORFS) do-finish
 
-# The second stage mends what the first stage's new route left, on its
-# routed block, with an incremental reroute (eco_touch.tcl), in the work
-# area that the views, the checks and signoff read.
+# The second stage runs the same steps on the first stage's routed block,
+# with its own parasitics (KDM_ECO_STAGE=2 in eco.tcl), in the work area
+# that the views, the checks and signoff read. An incremental reroute of
+# the changed nets, tried first, ran over 30 minutes in the global router
+# without an end on t10e1 as well.
 ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
 ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
 ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 
-$(BACK_KEYS)/eco_touch.key: FORCE
-	@$(call back_key,$(TOP_DIR)/eco_touch.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(TOP_DIR)/port_skew.tcl \
-		$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl $(SDC_FILE),)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb $(BACK_KEYS)/eco_touch.key
+$(ECO_RESULTS)/4_cts.odb: $(ECO1_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ECO_ORFS) KDM_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco_touch.tcl \
+	$(ECO_ORFS) KDM_ECO_STAGE=2 KDM_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
-	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
-	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend run > /dev/null
-	grep -E 'FLW-099' $(ECO_LOGS)/6_0_eco_mend.log
-	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill run > /dev/null
+	grep -E 'FLW-097' $(ECO_LOGS)/6_0_eco.log
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_cts.odb $(BACK_KEYS)/eco_route.key
+	$(ECO_ORFS) 'GLOBAL_ROUTE_ARGS=$(ECO_GLOBAL_ROUTE_ARGS)' do-5_1_grt do-5_2_route
+	$(ECO_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
+		RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend run > /dev/null
+	grep -E 'FLW-099' $(ECO_LOGS)/5_2_route_mend.log
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(KDM_PART_VIEWS)/kdm_part.gds
 	$(ECO_ORFS) do-gds
