@@ -33,11 +33,11 @@ west half of its band and comes back down the east half.
    * - 0 to 14
      - core_clk
      - 565
-     - p07, kept by e01
+     - p08 and e03 (p07 and e01 alike)
    * - 15
      - core_clk
      - 566
-     - p07, kept by e01
+     - p08 and e03 (p07 and e01 alike)
 
 The 9,041 scan flops of the partition are all on a chain (partition back end
 record, section Stitching).
@@ -182,9 +182,11 @@ length and inverted by the traced parity. At the top it runs three passes
 would fail. The method and its negative cases are in Scan shift and
 four-state runs.
 
-The README records a pass on every chain of both levels of the first routed
-pass (e01 and t02): 16 chains of 565 or 566 flops in the partition and
-17 chains with 75,848 flops at the top.
+The shift simulation passes on every chain of the final partition (e03,
+``make scan-shift-part``): 16 chains, 15 of 565 flops and one of 566, 9,041
+flops, 822 shift cycles in Icarus. The README of the first routed pass
+recorded a pass on every chain of e01 and t02 (17 chains with 75,848 flops at
+the top).
 
 The simulation shows that the chains are connected, in order, with the
 expected inversion, and that the clock gates open in shift. It does not show
@@ -301,10 +303,12 @@ Stuck-at fault coverage
 The stuck-at fault coverage of kdm_part under full scan is estimated by the
 project's own fault simulator (tools/faultsim, ``make fault-coverage``),
 with its method, pattern count and the faults left undetected in the run
-record (runs, Fault coverage). On the routed partition of e01 it reads
-99.44% fault coverage and 100.00% test coverage over 402,742 collapsed
-faults, 2,262 of them proved untestable and none undecided, with 6,497
-uncompacted patterns. This is an estimate of our own, not the result of a
+record (runs, Fault coverage). On the final partition (e03) it reads
+99.43% fault coverage and 100.00% test coverage over 402,923 collapsed
+faults, 2,299 of them proved untestable and none undecided, with 6,520
+uncompacted patterns (3,630 random and 2,890 from SAT). The 990 spare cells
+are counted apart, since they are tied off. On e01 the figures were 99.44%
+and 100.00%. This is an estimate of our own, not the result of a
 production ATPG tool. kdm_top is not simulated: its reset synchronizer flops
 are not scan flops, which the simulator does not model.
 
