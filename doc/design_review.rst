@@ -268,8 +268,9 @@ it, the fix, and the run or check that covers it.
      - A scripted ECO stage on the routed top (flow/kdm_top/eco.tcl)
        repairs slew, capacitance, setup and hold in rounds, as the
        partition's does.
-     - ECO stage of t10 and the top's whole signoff run (runs, Top on the
-       frozen outline)
+     - the ECO's first stage t10e1 (runs, Top on the frozen outline): the
+       reroute after the repair left setup -432.2 ps, hold -56.1 ps and 460
+       slews in its partial signoff run; not closed
    * - I-3
      - The top's grid reached each partition through M6 straps 11.68 um
        apart and was sized for 175 mW, where the partitions draw 445 mW.
@@ -336,3 +337,22 @@ it, the fix, and the run or check that covers it.
      - A route mend stage (flow/scripts/eco_route_mend.tcl) reroutes the
        nets near a fault; on e03 it did not converge and was stopped.
      - not closed (runs, Partition on the frozen outline)
+   * - I-10
+     - Port skew of t02 was 180 ps against 57 ps on 57 of 260 port registers,
+       and 80.7 ps on t10: the tree's branch for x = 200 to 345 um leaves the
+       root westward and comes back.
+     - serious
+     - The top's ECO moves whole branches (delay buffers, or the
+       grandparent's net) and single clock pins to nearby leaves
+       (flow/kdm_top/port_skew.tcl).
+     - partial signoff of t10e1: 111.4 ps, since the reroute after the
+       balance changed the clock wires; not closed
+   * - I-11
+     - The top's Liberty view gave scan_out[16] 23.0 ps less delay than flat
+       timing at SS (t10): write_timing_model takes the driver's lumped
+       table, which misses the 195 um wire to the pin.
+     - moderate
+     - views.tcl measures every output's delay and transition at the port
+       with each load of the table set there.
+     - make top-view-check on t10 (every group within 7.8 ps) and make
+       top-view-check-negative
