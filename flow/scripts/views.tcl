@@ -40,44 +40,23 @@ if { [info exists ::env(KDM_VIEW_SPEF)] } {
 # write_timing_model leaves the derates out, since the top derates every arc
 # of the view as its own cells. It must run before any other timing of the
 # session: after an earlier update it wrote the derated clock-to-output
-# arrivals (23 ps more at SS). Clock-to-output is written once for each clock
-# slew and the tables joined. The view is written only when complete, so
-# that a failed session leaves no view behind for make.
+# arrivals (23 ps more at SS). The model is taken at an ideal clock edge,
+# whose insertion delays the top's tree builder balances against, and its
+# checks and clock-to-output tables are replaced below. The view is written
+# only when complete, so that a failed session leaves no view behind for
+# make.
 set clock_slews {10 40 100 200 400 800}
 set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
 set view $::env(KDM_VIEW_DIR)/${design}_$corner.lib
 set model $view.model
 file delete $view
-set outputs [dict create]
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_ports
-  write_timing_model -library_name ${design}_$corner $model
-  set handle [open $model]
-  set pin ""
-  set arc ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set arc ""
-    }
-    regexp {related_pin : "([^"]+)";} $line -> related
-    if {[regexp {timing_type : (\w+);} $line -> type]} {
-      set arc [expr {$type eq "rising_edge" ? "$related" : ""}]
-    }
-    if {$arc ne "" && [regexp {^\s*((?:cell|rise|fall)_(?:rise|fall|transition))\((template_\d+)\)} \
-                         $line -> table template]} {
-      dict set outputs $pin,$arc,$table,template $template
-    }
-    if {$arc ne "" && [regexp {^\s*values\((.*)\);} $line -> values]} {
-      dict lappend outputs $pin,$arc,$table $values
-    }
-  }
-  close $handle
-}
-
-# The base is the model at an ideal clock edge, whose insertion delays the
-# top's tree builder balances against.
 set_input_transition 0 $clock_ports
 write_timing_model -library_name ${design}_$corner $model
+
+set handle [open $model]
+set lines [split [read $handle] "\n"]
+close $handle
+file delete $model
 
 # SLACK
 # The port budgets count from the ideal clock edge here, not from the mean
@@ -120,28 +99,118 @@ foreach clock [all_clocks] {
   }
 }
 
-# EARLY CLOCK-TO-OUTPUT
-# write_timing_model writes the late arrival at every output. The fast view
-# serves hold at the top, so its clock-to-output is moved to the early
-# arrival, measured at nominal delay at each clock slew.
-set early [dict create]
-if {$corner eq "fast"} {
-  unset_timing_derate
+# CLOCK-TO-OUTPUT
+# write_timing_model builds an output's table from the delay table of its
+# last driver, with the wire to the port lumped at that driver, so the delay
+# of that wire and the slew at the pin are missed (23 ps at scan_out[16] of
+# the top). Arrival and transition are measured at the port instead, with
+# each load of the table on the port and at each clock slew, at nominal
+# delay like the model. The fast view serves hold at the top, so it takes
+# the early values.
+set output_loads [dict create]
+set outputs [dict create]
+set template ""
+set pin ""
+set check ""
+foreach line $lines {
+  regexp {^\s*lu_table_template\((template_\d+)\)} $line -> template
+  if {$template ne "" && [regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+    dict set output_loads $template [split [string map {" " ""} $index] ,]
+    set template ""
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  }
+  regexp {timing_type : (\w+);} $line -> check
+  if {$check eq "rising_edge" && [regexp {^\s*(?:cell|rise|fall)_(?:rise|fall|transition)\((template_\d+)\)} \
+                                     $line -> base]} {
+    if {[dict exists $outputs $pin] && [dict get $outputs $pin] ne $base} {
+      error "views: the tables of $pin use more than one template"
+    }
+    dict set outputs $pin $base
+  }
+}
+
+# Two outputs on one net would each carry the other's load.
+set nets [lmap name [dict keys $outputs] { [[ord::get_db_block] findBTerm $name] getNet }]
+if {[llength [lsort -unique $nets]] != [llength $nets]} {
+  error "views: outputs with clock-to-output arcs share a net"
+}
+
+# OpenSTA keeps a net's reduced parasitics over a later set_load, with the
+# load that they were reduced with (25 ps off at cfg_rdata[20] of the
+# partition at 1 fF). So the outputs' nets are read again after every change
+# of load, from a copy of the SPEF that holds only them, or estimated again.
+if {[info exists ::env(KDM_VIEW_SPEF)]} {
+  set port_spef $view.spef
+  set source [open $::env(KDM_VIEW_SPEF)]
+  set target [open $port_spef w]
+  set state header
+  set kept 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set state open
+      set section [list $line]
+    } elseif {$state eq "header" || $state eq "kept"} {
+      puts $target $line
+    } elseif {$state eq "open"} {
+      lappend section $line
+      if {[regexp {^\*P \S+ [OB]\M} $line]} {
+        puts $target [join $section "\n"]
+        set state kept
+        incr kept
+      } elseif {[regexp {^\*(CAP|RES|END)} $line]} {
+        set state dropped
+      }
+    }
+    if {$state ne "header" && [string match {\*END*} $line]} {
+      set state between
+    }
+  }
+  close $source
+  close $target
+  set output_nets [llength [lsort -unique [lmap port [all_outputs] {
+    [[ord::get_db_block] findBTerm [get_full_name $port]] getNet }]]]
+  if {$kept != $output_nets} {
+    file delete $port_spef
+    error "views: $kept of $output_nets output nets found in $::env(KDM_VIEW_SPEF)"
+  }
+}
+
+unset_timing_derate
+set side [expr {$corner eq "fast" ? "min" : "max"}]
+set steps [lsort -unique [lmap base [dict values $outputs] { llength [dict get $output_loads $base] }]]
+if {[llength $steps] != 1} {
+  error "views: no common number of loads over the output tables ($steps)"
+}
+set measured [dict create]
+for {set step 0} {$step < $steps} {incr step} {
+  dict for {name base} $outputs {
+    set_load -pin_load [lindex [dict get $output_loads $base] $step] [get_ports $name]
+  }
+  if {[info exists port_spef]} {
+    read_spef $port_spef
+  } else {
+    estimate_parasitics -placement
+  }
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_ports
-    foreach port [all_outputs] {
-      set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-      set driver [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == output"]
-      if {[llength $driver] != 1} continue
+    dict for {name base} $outputs {
+      set pin [sta::find_pin $name]
       foreach edge {rise fall} {
-        set late [get_property $driver arrival_max_$edge]
-        set soon [get_property $driver arrival_min_$edge]
-        if {[string is double -strict $late] && [string is double -strict $soon]} {
-          dict lappend early [get_full_name $port],cell_$edge [expr {$soon - $late}]
+        set arrival [get_property $pin arrival_${side}_$edge]
+        set slew [get_property $pin slew_${side}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+          error "views: no $edge arrival at $name"
         }
+        dict lappend measured $name,cell_$edge,$clock_slew $arrival
+        dict lappend measured $name,${edge}_transition,$clock_slew $slew
       }
     }
   }
+}
+if {[info exists port_spef]} {
+  file delete $port_spef
 }
 
 # TABLES
@@ -149,11 +218,8 @@ proc row {values} {
   return "\"[join [lmap value $values { format %.5f $value }] {, }]\""
 }
 
-set handle [open $model]
-set lines [split [read $handle] "\n"]
-close $handle
-file delete $model
 set text {}
+set pin ""
 set checks 0
 set arcs 0
 set template ""
@@ -190,6 +256,9 @@ foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set check ""
   }
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  }
   regexp {related_pin : "([^"]+)";} $line -> related
   regexp {timing_type : (\w+);} $line -> check
   if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
@@ -207,22 +276,15 @@ foreach line $lines {
     set skip 1
     continue
   }
+  # The output tables hold the wire inside, so an output's own capacitance
+  # is written as zero. OpenSTA would add it to the load that the pin drives.
+  if {[dict exists $outputs $pin] && [regexp {^(\s*)capacitance : } $line -> indent]} {
+    lappend text "${indent}capacitance : 0.0000;"
+    continue
+  }
   if {$check eq "rising_edge" && [regexp {^(\s*)((?:cell|rise|fall)_(?:rise|fall|transition))\((template_\d+)\) \{} \
                                      $line -> indent table base]} {
-    set key $pin,$related,$table
-    if {![dict exists $outputs $key] || [llength [dict get $outputs $key]] != [llength $clock_slews]
-        || [dict get $outputs $key,template] ne $base} {
-      error "views: $table of $pin differs between the clock slews"
-    }
-    set rows [dict get $outputs $key]
-    if {$corner eq "fast" && [string match cell_* $table]} {
-      if {![dict exists $early $pin,$table] || [llength [dict get $early $pin,$table]] != [llength $clock_slews]} {
-        error "views: no early arrival at $pin for every clock slew"
-      }
-      set rows [lmap values $rows shift [dict get $early $pin,$table] {
-        row [lmap value [split [string trim $values "\""] ,] { expr {$value + $shift} }]
-      }]
-    }
+    set rows [lmap clock_slew $clock_slews { row [dict get $measured $pin,$table,$clock_slew] }]
     lappend text "$indent$table\(clock_$base\) \{" \
       "$indent  values([join $rows ", \\\n$indent         "]);"
     incr arcs
