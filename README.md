@@ -38,7 +38,7 @@ e01 and t02 are the first pass's (scripts of da094f1, figures of 6307aac).
 | Throughput | 64 amplitudes per cycle (goal >= 63.9) | 64.00 | bench +test=workload (signoff e03) |
 | Input rate | about 107 bits per cycle (goal >= 106.5) | 106.67 | bench +test=workload (signoff e03) |
 | Staging read to lane input register | within 3 cycles | exactly 3, asserted in every bench run; stages +694.7, +642.3, +498.4 ps at SS | RTL assertion, part-rebank on e03 (`doc/technology_change.rst`) |
-| Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels | `make withdrawn-check-final` (e03, t10e1) |
+| Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels (15 files) | `make withdrawn-check-final` (e03, t10e1) |
 | kdm_part sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | signoff e03 (`runs/excerpts/kdm_part_e03_signoff.txt`, `kdm_part_e03_release.txt`) |
 | Setup at SS, 875 MHz, kdm_part | no violation | +3.3 ps | signoff e03 |
 | Hold at SS and FF, kdm_part | no violation | +9.3 ps | signoff e03 |
@@ -54,8 +54,11 @@ e01 and t02 are the first pass's (scripts of da094f1, figures of 6307aac).
 | IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | scripts/ir_sum.py on e02 and t10 |
 | Top size | about 13,000 cells planned (26,000 locked) | 17,340 at synthesis | signoff of t10e1 |
 | Die area | kdm_part at most 27,516 um2, kdm_top at most 251,585 um2 | 27,516 um2 and 251,585 um2 | p08, t10 |
-| Partition views against flat timing | within about 10 ps | see `runs/view_accuracy.rst` | `make view-check` |
-| Top views against flat timing | within about 10 ps per port group | every group within 7.8 ps on t10 with output tables measured at the port | `make top-view-check` (`runs/view_accuracy.rst`) |
+| Partition views against flat timing | within about 10 ps | every port group within 1.2 ps at SS and FF | `make view-check` on t10e1 with e03's views (`runs/excerpts/kdm_top_t10e1_view_checks.txt`) |
+| Top views against flat timing | within about 10 ps per port group | every group within 7.7 ps at SS and 6.0 ps at FF | `make top-view-check` on t10e1 (same excerpt; `runs/view_accuracy.rst`) |
+| Flat timing across both levels | no violation | func setup -432.2 ps at SS, hold -6.8 ps at SS and -56.0 ps at FF; shift setup passes | `make flat-timing` on t10e1 with e03 (`runs/excerpts/kdm_top_t10e1_flat_summary.txt`) |
+| SLVT share | at most 28% of cells | kdm_top own 6.10%, both levels 1.23% | `make vt-share` (e03, t10e1) |
+| Routed utilization and channels | partition 54%, channels at most 12 um | partition 54.4% (fails the check's 54%); top passes its 58 items | `make routed-floorplan-check` (e03, t10e1) |
 | Two-cycle class-size writes | proved | proved by k-induction; fails on a mutated block | `make mcp-proof`, `make mcp-proof-negative` |
 | Stuck-at fault coverage of kdm_part under full scan (own estimate) | reported | 99.43% fault coverage, 100.00% test coverage | `make fault-coverage` on e03 (`runs/fault_coverage.rst`) |
 
