@@ -235,6 +235,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - 3,243
      - n/a
+   * - t10e2
+     - kdm_top
+     - ECO stage 2 on t10e1, routed again; not kept
+     - -297.6 (partial signoff, SS)
+     - n/a
+     - -226.7 (partial signoff, FF)
+     - 10 gcells (2D), 466 (layers)
+     - 0
+     - 17,340
+     - 3,333
+     - n/a
 
 Records:
 
@@ -252,6 +263,6 @@ Records:
   analysis of t02: the track budget of the strip, the static drop from feed
   point to partition pin, and the partition views against flat timing.
 * partition_frozen_outline.rst covers p08, e02 and e03, and
-  top_frozen_outline.rst the top's trials t04 to t09, t10, g50 and t10e1.
+  top_frozen_outline.rst the top's trials t04 to t09, t10, g50, t10e1 and t10e2.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

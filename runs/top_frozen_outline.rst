@@ -265,6 +265,45 @@ dont-use list, test_mode free and the port registers balanced again, 31.4 ps
 by the session's estimate against 104.6 ps) changed 1,712 cells, among them
 1,082 hold buffers and 194 repair buffers, and marked 21,840 nets for the
 incremental global route, which ran for over 30 minutes in maze routing
-without an end and was stopped. The second stage now runs eco.tcl again on
-t10e1 (``KDM_ECO_STAGE=2``) and routes the result again from the global
-route, as the first stage did.
+without an end and was stopped. It then ran as eco.tcl again on t10e1 with
+those two changes, and the result was routed again from the global route
+(10 gcells over in the 2D report after 30 rounds, 466 in the layer totals;
+detailed route 0 violations). Its partial signoff run (excerpt in
+excerpts/kdm_top_t10e2_signoff.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - t10e1
+     - t10e2
+   * - setup at SS
+     - -432.2 ps, 102 endpoints
+     - -297.6 ps, 165 endpoints; output setup -280.2 ps at scan_out[1]
+   * - hold at FF
+     - -56.1 ps, 215 endpoints
+     - -226.7 ps, 725 endpoints (in_data[40] to pin_data[40])
+   * - slews and capacitances over at SS
+     - 460 and 19
+     - 284 and 4; worst slew 0.631 ns at clkbuf_1_0_3_core_clk_regs/A
+   * - port skew at SS
+     - 111.4 ps on 19 of 276
+     - 191.4 ps, every port register over, mean 715.0 ps
+   * - clock pin slew at TT
+     - 97.6 ps on 11 pins
+     - 129.9 ps on 83 pins
+   * - static drop, VDD and VSS
+     - 1.466%, 1.514%
+     - 1.466%, 1.514%
+
+The setup, slew and capacitance repairs held better on the second route,
+but the clock did not: the second balance drove two more leaf buffers from
+a trunk net (clknet_3_1_1), whose new route and load gave a slew of 0.63 ns
+at the next trunk buffer, and the west half of the tree came out about
+190 ps later than the east half. The balance estimates a moved branch by
+the arrival at its new driver and a wire rate, and takes no account of the
+load it adds to a trunk or of the trunk's new route. The flow therefore
+stops after the first stage, and t10e1 is the top whose figures the README
+gives. A balance that builds its own taps from the root, or a tree built
+again for the port registers at the clock tree stage, is what the port
+skew needs next.

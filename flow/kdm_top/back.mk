@@ -107,11 +107,14 @@ top-final: $(BACK_RESULTS)/6_final.odb
 # parasitics. The stage's incremental repair stays off, because the ECO has
 # just repaired on extracted parasitics. What the detailed router leaves is
 # mended (eco_route_mend.tcl), and the final report and GDS are ORFS's own
-# steps. The views and the hand-off come from there.
-ECO1_WORK ?= $(KDM_ROOT)/build/kdm_top_eco1
-ECO1_RESULTS = $(ECO1_WORK)/results/$(PLATFORM)/kdm_top/base
-ECO1_LOGS = $(ECO1_WORK)/logs/$(PLATFORM)/kdm_top/base
-ECO1_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO1_WORK)
+# steps. The views and the hand-off come from there. A second pass of the
+# same steps on this result (t10e2) gained setup and slews but lost the
+# clock: the port balance hung two more leaves on a trunk net, whose slew
+# reached 0.63 ns, and port skew rose to 191 ps, so the flow stops here.
+ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
+ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
+ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 $(BACK_KEYS)/eco.key: FORCE
@@ -121,37 +124,10 @@ $(BACK_KEYS)/eco.key: FORCE
 $(BACK_KEYS)/eco_route.key: FORCE
 	@$(call back_key,$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(PRE_GLOBAL_ROUTE_TCL),ECO_GLOBAL_ROUTE_ARGS $(TOP_GRT_VARS))
 
-$(ECO1_RESULTS)/4_cts.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
-	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
-	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO1_RESULTS)/
-	$(ECO1_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
-	grep -E 'FLW-097' $(ECO1_LOGS)/6_0_eco.log
-
-$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/4_cts.odb $(BACK_KEYS)/eco_route.key
-	$(ECO1_ORFS) 'GLOBAL_ROUTE_ARGS=$(ECO_GLOBAL_ROUTE_ARGS)' do-5_1_grt do-5_2_route
-	$(ECO1_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
-		RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend run > /dev/null
-	grep -E 'FLW-099' $(ECO1_LOGS)/5_2_route_mend.log
-	$(ECO1_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb
-	$(ECO1_ORFS) do-finish
-
-# The second stage runs the same steps on the first stage's routed block,
-# with its own parasitics (KDM_ECO_STAGE=2 in eco.tcl), in the work area
-# that the views, the checks and signoff read. An incremental reroute of
-# the changed nets, tried first, ran over 30 minutes in the global router
-# without an end on t10e1 as well.
-ECO_WORK ?= $(KDM_ROOT)/build/kdm_top_eco
-ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/kdm_top/base
-ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/kdm_top/base
-ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
-
-$(ECO_RESULTS)/4_cts.odb: $(ECO1_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
+$(ECO_RESULTS)/4_cts.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ECO_ORFS) KDM_ECO_STAGE=2 KDM_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
+	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	grep -E 'FLW-097' $(ECO_LOGS)/6_0_eco.log
 

@@ -28,18 +28,6 @@ source [file join [file dirname [file normalize [info script]]] port_skew.tcl]
 kdm_connect_spare_supplies
 remove_fillers
 
-# SECOND STAGE
-# Run again on the first stage's routed block (KDM_ECO_STAGE=2), the ECO
-# applies the flow's list of cells not to use, which the first stage left
-# out (its repair placed HB1xp67 wire buffers), and leaves test_mode free as
-# well, whose case analysis had kept repair_design off the inverted
-# test_mode net (1.778 ns of slew at SS in t10e1).
-if { [info exists ::env(KDM_ECO_STAGE)] && $::env(KDM_ECO_STAGE) == 2 } {
-  set_dont_use $::env(DONT_USE_CELLS)
-  unset_case_analysis [get_ports test_mode]
-  set ::kdm_free_test_pins {scan_en test_mode}
-}
-
 # PORT REGISTERS
 # Within 30 ps of their mean in this session's timing; signoff read t10's
 # spread about 13% wider.
