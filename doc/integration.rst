@@ -85,7 +85,8 @@ Ports and pins
 The south pins are on M5, interleaved in the spine's bit order, with
 in_data[i] beside out_data[i] and bit 0 at the west end. in_valid, in_ready,
 core_clk, core_rst_n and out_valid stand between bits 63 and 64, with core_clk
-on the die's centre line. On the frozen outline the die is 709.344 x 354.672 um. The west and east pins are
+on the die's centre line. On the frozen outline the die is 709.344 x 354.672 um and the south pitch is
+2.688 um, with core_clk at x = 354.684 um. The west and east pins are
 on M4 at 0.192 um, within the bottom 24 um of the edge. out_data[2i+1:2i]
 carries lane i. The pin order view gives all positions. The outline is frozen
 with the RTL (plan, section Frozen outline), and the pin order view is

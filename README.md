@@ -21,17 +21,21 @@ the frozen outline (p08 with ECO e03) passes its whole `signoff` run and the
 release bars (SIGNOFF PASS, 29 checks): setup +3.3 ps at SS, hold +9.3 ps at
 FF, clean routing, DRC and LVS. The top is not signed off. Its global route
 reaches no overflow once the router gets up to 50 congestion rounds (g50 on
-t10's clock tree), and its ECO has two stages: the first (t10e1) repairs
-t10's placement and routes it again, and its partial signoff run leaves
-setup -432.2 ps, hold -56.1 ps, 460 slews and a port skew of 111.4 ps, so a
-second, incremental stage (t10e2) was started; the figures below are those
-of t10e1 unless a row names another run.
+t10's clock tree). Its ECO (t10e1) repairs t10's placement, balances the
+port registers' clock and routes again; its partial signoff run leaves
+setup -432.2 ps, hold -56.1 ps, 460 slews and a port skew of 111.4 ps. A
+second pass of the ECO (t10e2) gained setup and slews but broke the clock
+tree (port skew 191.4 ps, hold -226.7 ps), so the flow stops at t10e1, and
+the top's figures below are t10e1's unless a row names another run.
 
 ## Targets and measured results
 
-Figures come from the runs named, recorded in `runs/`: p08, e03, t10 and
-t10e1 were built with the scripts of the commits named in `runs/README.rst`;
-e01 and t02 are the first pass's (scripts of da094f1, figures of 6307aac).
+Figures come from the runs named, recorded in `runs/`. p08 and e03 were
+built with the scripts of commit 479e38d (views written again at 330e8db),
+t10 with those of 458c49c, and t10e1 with those of 80852e9, which rebuild
+it; g50 was a trial from the command line, recorded with its command. The
+figures were taken at 80852e9. e01 and t02 are the first
+pass's (scripts of da094f1, figures of 6307aac).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -102,15 +106,16 @@ Closed:
 
 Open (`signoff/pending`, and `runs/`):
 
-- kdm_top is not signed off. The first stage of its ECO (t10e1) repaired on
-  t10's wires and then routed again, and the new route undid much of the
-  repair: setup -432.2 ps at SS, hold -56.1 ps at FF, 460 slews, 19
-  capacitances, port skew 111.4 ps and 11 clock pins over 60 ps at TT. The
-  second, incremental stage (t10e2, `flow/kdm_top/eco_touch.tcl`) works on
-  t10e1's own parasitics; it had not finished when these figures were
-  taken. No whole signoff run of the top exists on the frozen outline, so
-  its drc, lvs, routing, gatesim, equiv and rtl checks have not been run on
-  t10e1.
+- kdm_top is not signed off. Its ECO (t10e1) repaired on t10's wires and
+  then routed again, and the new route undid much of the repair: setup
+  -432.2 ps at SS, hold -56.1 ps at FF, 460 slews (the inverted test_mode
+  net, which test_mode's case analysis kept from repair, and nets in the
+  strip's middle), 19 capacitances (HB1xp67 wire buffers placed without the
+  dont-use list), port skew 111.4 ps and 11 clock pins over 60 ps at TT. A
+  second pass (t10e2, `runs/top_frozen_outline.rst`) closed part of the
+  setup and slews but loaded a trunk net of the tree, and was not kept. No
+  whole signoff run of the top exists on the frozen outline, so its drc,
+  lvs, routing, gatesim, equiv and rtl checks have not been run on t10e1.
 - The global route of the top reaches no overflow on t10's tree after 34
   congestion rounds (g50), but the ECO's repaired block still has 5 gcells
   one track over after 30 rounds; the requirement of no overflow before
