@@ -48,14 +48,14 @@ pass's (scripts of da094f1, figures of 6307aac).
 | Hold at SS and FF, kdm_part | no violation | +9.3 ps | signoff e03 |
 | Static IR drop, kdm_part | at most 0.5% per rail | VDD 0.372%, VSS 0.396% | signoff e03 |
 | Partition size | about 83,000 cells (166,000 locked ceiling) | 82,349 without buffers and ties, 88,121 synthesized | signoff e03 |
-| Partition utilization | 54% routed | 54% of the core | final report of p08 |
+| Partition utilization | 54% routed | 54.4% of the core after the ECO (54% in p08's final report) | routed floorplan check of e03 |
 | Partition routing, DRC, LVS | clean | clean; the router's own report keeps one M4 short inside a staging macro's obstruction, which signoff does not see | signoff e03 |
 | Setup and hold, kdm_top | no violation | setup -432.2 ps at SS (102 endpoints), hold -56.1 ps at FF (215 endpoints); t10 before ECO -97.6 ps and -81.5 ps | partial signoff of t10e1 (`runs/excerpts/kdm_top_t10e1_signoff.txt`) |
 | Slew and capacitance, kdm_top | none over | 460 slews (worst 1.778 ns on the inverted test_mode net), 19 capacitances | partial signoff of t10e1 |
 | Port skew, kdm_top | at most 57 ps | 111.4 ps at SS (t10: 80.7 ps, t02: 180 ps) | partial signoff of t10e1 |
 | Global route of the top | no overflow before detailed routing | 0 after 34 rounds on t10's tree (g50); 5 gcells one track over on t10e1's repaired block after 30 rounds; t10 612 after 10 | `runs/top_frozen_outline.rst` |
 | Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff on t10 and t10e1 |
-| IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | scripts/ir_sum.py on e02 and t10 |
+| IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | scripts/ir_sum.py on e03 and t10e1 |
 | Top size | about 13,000 cells planned (26,000 locked) | 17,340 at synthesis | signoff of t10e1 |
 | Die area | kdm_part at most 27,516 um2, kdm_top at most 251,585 um2 | 27,516 um2 and 251,585 um2 | p08, t10 |
 | Partition views against flat timing | within about 10 ps | every port group within 1.2 ps at SS and FF | `make view-check` on t10e1 with e03's views (`runs/excerpts/kdm_top_t10e1_view_checks.txt`) |
