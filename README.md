@@ -114,11 +114,11 @@ Open (`signoff/pending`, and `runs/`):
   dont-use list), port skew 111.4 ps and 11 clock pins over 60 ps at TT. A
   second pass (t10e2, `runs/top_frozen_outline.rst`) closed part of the
   setup and slews but loaded a trunk net of the tree, and was not kept. The
-  whole signoff run of t10e1 (`make signoff-top SIGNOFF_ARGS=--record`)
-  passes equiv, rtl, lvs, routing, gatesim, bench, coverage, mutants, ir and
-  power, and leaves slack, clocks and electrical open; its drc check had not
-  finished when these notes were written
-  (`runs/excerpts/kdm_top_t10e1_whole_run.txt`).
+  whole signoff run of t10e1 (`make signoff-top SIGNOFF_ARGS=--record`,
+  which wrote the top's rows of `runs/signoff.csv`) passes 26 checks, among
+  them equiv, rtl, lvs, drc (512 of 2,556 windows), routing, gatesim, bench,
+  coverage, mutants, ir and power, and leaves slack, clocks and electrical
+  open (`runs/excerpts/kdm_top_t10e1_whole_run.txt`).
 - The global route of the top reaches no overflow on t10's tree after 34
   congestion rounds (g50), but the ECO's repaired block still has 5 gcells
   one track over after 30 rounds; the requirement of no overflow before
