@@ -578,4 +578,108 @@ iterations, still falling, when it was stopped for want of time; it is the
 next trial of this kind, run to its end; the ECO that would buffer the slew nets and route them so was
 not built in this pass.
 
+Route stage with wider repair margins and split clock leaves (t14b, t14c)
+=========================================================================
+
+Why t11r's slews stayed. The 77 pins that t11w leaves over the slew limit
+had read 235 to 476 ps at SS on t11r's second global route, with drivers a
+flavour slower than at the end; their nets were routed on M2 to M4 at 1.2
+to 1.5 times their half-perimeter, and the far loads saw up to 1.45 times
+the slew of the global route's estimate. The repair on the first global
+route (grt_repair.tcl) had worked to a 10% margin, so every net between
+about 220 and 290 ps on the estimate was left alone and came out over the
+limit once routed. The clock pin slew is the same story on one leaf:
+clkbuf_leaf_30's west end went up to M7 over a partition and back. On
+t11r's second global route the six leaves with routed pins over 50 ps at TT
+were all among the twelve whose slowest pin read over 55 ps at SS on the
+estimate (leaf_30 first, 88.1 ps).
+
+Changes (flow/kdm_top/back.mk, grt_repair.tcl, clock_split.tcl):
+
+* the repair on the first global route works to margins of
+  KDM_GRT_SLEW_MARGIN and KDM_GRT_CAP_MARGIN percent of the limits (10 and
+  10 before);
+* each clock leaf whose slowest pin reads over KDM_GRT_CLOCK_SLEW ps at SS
+  on that estimate is split in two after the repair: its pins are halved
+  along the strip, a twin of the leaf buffer drives the far half from the
+  leaf's own input net, and both buffers sit at their half's centroid
+  (clock_split.tcl). Splitting before the repair stopped it with EST-0104,
+  since the estimator does not follow edits made outside the resizer.
+
+The tree and the first global route are t11's: both were rebuilt from the
+committed scripts in each trial's own work area and came out byte-identical
+(md5 of 4_cts.odb and 5_1_grt.odb). Each trial routed at 8 threads.
+Second global routes (``runs/excerpts/kdm_top_t14_grt_slews.txt``, by
+``flow/scripts/grt_slews.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margins (slew, cap)
+     - Leaves split
+     - Buffers (repair_design)
+     - Overflow
+     - Setup (estimate)
+     - Data pins over 320 / 256 / 224 ps
+     - Slowest leaf pin at SS
+   * - t11r
+     - 10%, 10%
+     - none
+     - 44
+     - 568
+     - -40.8 ps
+     - 24 / 384 / 766
+     - 88.1 ps
+   * - t14a
+     - 40%, 20%
+     - none
+     - 520
+     - 646
+     - -4.0 ps
+     - 8 / 66 / 152
+     - not measured
+   * - t14b
+     - 50%, 30%
+     - none
+     - 1,619
+     - 652
+     - -11.2 ps
+     - 0 / 18 / 54
+     - 84.5 ps
+   * - t14c
+     - 50%, 30%
+     - 10 over 55 ps
+     - 1,619
+     - 592
+     - +2.9 ps
+     - 11 / 12 / 56
+     - 81.8 ps (leaf_89, 6 pins)
+
+t14a was stopped in its detailed route once t14b's global route read
+better, to free its cores for t14c. t14b routed to no violation (detailed
+route 1 h 30 min, beside two other routes) and, after the same
+threshold-voltage ECO as t11w (103 swaps), a partial signoff run
+(``runs/excerpts/kdm_top_t14bw_partial.txt``) passed slack (setup +23.8 ps
+at SS, hold +1.7 ps at FF) and left one slew pin (0.3395 ns at SS, a scan
+link fed by a BUFx16f over 160 um) and 12 clock pins over 60 ps at TT
+(69.6 ps, all on clkbuf_leaf_181, which t14b does not split): the margins
+take the slews from 162 (t11r) and 77 (t11w) to one, and the clock pins
+need the split.
+
+t14c (the same margins, ten leaves split after the repair) also routed to
+no violation; its pre-ECO extraction read no register clock pin over
+55.3 ps at TT. After its threshold-voltage ECO (177 swaps) the partial run
+(``runs/excerpts/kdm_top_t14cw_partial.txt``) passed clocks, clock pin
+slew included, and left two slew pins (0.358 ns at SS on one BUFx5 net of
+130 um) and hold misses at FF (-21.6 ps, 12 endpoints) and TT (-8.5 ps),
+all on scan links into registers of split leaves: the split had moved the
+clock under links that the hold repair had already mended, and a link from
+one flop's output to the next one's scan input has no cell for the ECO to
+slow. The port skew, 136.1 ps after routing, was brought to 52.1 ps by the
+ECO (``runs/excerpts/kdm_top_t14_eco_vt.txt``). So the split now comes
+before the repair (t14e), with the split nets routed again incrementally
+and the estimate taken again, which a standalone trial on t11r's first
+global route showed to take 6 s.
+
 t11w is the top of the flow (the ECO stage's default, KDM_ECO_VT=1).

@@ -101,9 +101,20 @@ ROUTE_RESULTS = $(ROUTE_WORK)/results/$(PLATFORM)/kdm_top/base
 ROUTE_LOGS = $(ROUTE_WORK)/logs/$(PLATFORM)/kdm_top/base
 ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ROUTE_WORK)
 
+# Slew and capacitance margins of the repair on the first global route, in
+# percent of the limits (grt_repair.tcl).
+export KDM_GRT_SLEW_MARGIN ?= 50
+export KDM_GRT_CAP_MARGIN ?= 30
+# Clock leaves whose slowest pin reads over this many ps at SS on the first
+# global route are split in two (clock_split.tcl); 0 splits none.
+export KDM_GRT_CLOCK_SLEW ?= 55
+# Longest wire between two cells that the repair leaves, in um (0: none)
+export KDM_GRT_MAX_WIRE ?= 0
+TOP_GRT_REPAIR_VARS = KDM_GRT_SLEW_MARGIN KDM_GRT_CAP_MARGIN KDM_GRT_CLOCK_SLEW KDM_GRT_MAX_WIRE
+
 $(BACK_KEYS)/grt_repair.key: FORCE
-	@$(call back_key,$(TOP_DIR)/grt_repair.tcl \
-		$(TOP_DIR)/port_skew.tcl $(SDC_FILE),)
+	@$(call back_key,$(TOP_DIR)/grt_repair.tcl $(TOP_DIR)/clock_split.tcl \
+		$(TOP_DIR)/port_skew.tcl $(SDC_FILE),$(TOP_GRT_REPAIR_VARS))
 
 $(BACK_KEYS)/route.key: FORCE
 	@$(call back_key,$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))

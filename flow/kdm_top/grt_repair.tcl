@@ -37,11 +37,44 @@ proc kdm_grt_report { label } {
 }
 kdm_grt_report "first global route"
 
+# CLOCK LEAVES
+# Leaves whose far pins read over KDM_GRT_CLOCK_SLEW ps are split
+# (clock_split.tcl) ahead of the repair, so that the hold repair sees the
+# clock that the block gets. The split nets and the cells that legalizing
+# moves are routed again incrementally, with the flow's global-route
+# settings (grt_pre.tcl), and the estimate is taken again: the estimator does
+# not follow edits made outside the resizer (EST-0104 in a repair after a
+# split without it). Split after the repair instead (t14c), the leaves moved
+# the clock under repaired scan links and left hold -21.6 ps at FF.
+source [file join [file dirname [file normalize [info script]]] clock_split.tcl]
+if { $::env(KDM_GRT_CLOCK_SLEW) > 0 } {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+  kdm_clock_leaf_split $::env(KDM_GRT_CLOCK_SLEW)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  kdm_grt_report "clock leaves split"
+}
+
 # REPAIR
 # Margins over the sign-off limits for the differences between the global
-# and the detailed route: 10% on slew and capacitance, 20 ps on setup, 10 ps
-# on hold.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# and the detailed route: KDM_GRT_SLEW_MARGIN and KDM_GRT_CAP_MARGIN percent
+# on slew and capacitance (flow/kdm_top/back.mk), 20 ps on setup, 10 ps on
+# hold. With 10% on both (t11r), the 77 pins that stayed over the slew limit
+# after the routed top's threshold-voltage ECO (t11w) had read 235 to 476 ps
+# on the second global route, with drivers a flavour slower than at the
+# end: the strip's long nets were routed on M2 to M4, some 1.2 to 1.5 times
+# their half-perimeter, and their far loads saw up to 1.45 times the slew
+# that the global route's estimate gave.
+# KDM_GRT_MAX_WIRE (um, 0 for none) also bounds the length of a wire
+# between two cells.
+set kdm_wire_args {}
+if { $::env(KDM_GRT_MAX_WIRE) > 0 } {
+  set kdm_wire_args [list -max_wire_length $::env(KDM_GRT_MAX_WIRE)]
+}
+repair_design -slew_margin $::env(KDM_GRT_SLEW_MARGIN) -cap_margin $::env(KDM_GRT_CAP_MARGIN) \
+  {*}$kdm_wire_args -verbose
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
