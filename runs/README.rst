@@ -290,6 +290,28 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - 3,261
      - n/a
+   * - t14b
+     - kdm_top
+     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial signoff run
+     - +23.8 (signoff, SS)
+     - 0.0
+     - +1.7 (signoff, FF)
+     - 652 (second global route)
+     - 0
+     - 17,340
+     - n/a
+     - n/a
+   * - t14c
+     - kdm_top
+     - as t14b, ten clock leaves split after the repair; threshold-voltage ECO (t14cw, 177 swaps); partial signoff run
+     - +6.2 (signoff, SS)
+     - 0.0
+     - -21.6 (signoff, FF, 12 endpoints)
+     - 592 (second global route)
+     - 0
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -319,6 +341,7 @@ Records:
   point to partition pin, and the partition views against flat timing.
 * partition_frozen_outline.rst covers p08, e02 and e03, and
   top_frozen_outline.rst the top's trials t04 to t09, t10, g50, t10e1,
-  t10e2, t12, t13, t11r, t11f, t11w and the held-wire trial.
+  t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial and the route
+  stages t14a to t14f.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

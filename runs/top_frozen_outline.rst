@@ -649,12 +649,28 @@ Second global routes (``runs/excerpts/kdm_top_t14_grt_slews.txt``, by
      - 84.5 ps
    * - t14c
      - 50%, 30%
-     - 10 over 55 ps
+     - 10 over 55 ps, after the repair
      - 1,619
      - 592
      - +2.9 ps
      - 11 / 12 / 56
      - 81.8 ps (leaf_89, 6 pins)
+   * - t14e
+     - 50%, 30%
+     - 10, before the repair
+     - 1,616
+     - 684
+     - -6.4 ps
+     - 0 / 21 / 26
+     - 81.7 ps (leaf_89, 6 pins)
+   * - t14f
+     - 50%, 30%, wires at most 100 um
+     - 10, before the repair
+     - 3,366
+     - 474
+     - -35.6 ps
+     - 0 / 6 / 17
+     - 81.6 ps (leaf_89, 6 pins)
 
 t14a was stopped in its detailed route once t14b's global route read
 better, to free its cores for t14c. t14b routed to no violation (detailed
@@ -680,6 +696,31 @@ slow. The port skew, 136.1 ps after routing, was brought to 52.1 ps by the
 ECO (``runs/excerpts/kdm_top_t14_eco_vt.txt``). So the split now comes
 before the repair (t14e), with the split nets routed again incrementally
 and the estimate taken again, which a standalone trial on t11r's first
-global route showed to take 6 s.
+global route showed to take 6 s. The first try of it (t14e) stopped at the
+repair with EST-0104 even so; a placement estimate ahead of the global-route
+estimate clears the invalidated nets, and the repair then ran (standalone
+trial, then t14e and t14f in the flow).
 
-t11w is the top of the flow (the ECO stage's default, KDM_ECO_VT=1).
+t14e and t14f split the same ten leaves before the repair, t14f also with
+wires bounded to 100 um (KDM_GRT_MAX_WIRE), against the single slew pins
+that t14b and t14c left on nets of 130 and 160 um. On the second global
+route (same excerpt) t14e read overflow 684, setup -6.4 ps and data pins
+over 320/256/224 ps 0/21/26; t14f overflow 474, setup -35.6 ps, 0/6/17
+(3,366 repair buffers against 1,616). t14f routed to no violation; t14e's
+detailed route was still at 66 violations in its seventh iteration, on one
+thread for some 40 minutes, and was stopped. t14f's routed block read, in
+its ECO session, one slew pin, but hold -52.0 ps at FF and a port skew of
+186.2 ps: the split had hung the twin of clkbuf_leaf_174 on the output of
+port_skew_buf_3, a BUFx2 delay buffer that the tree stage puts in front of
+that leaf to balance its port registers, so that a weak buffer drove two
+BUFx12 inputs some way apart. t14c had the same twin (port skew 136.1 ps
+after routing, FF hold -21.6 ps after its ECO). The split now leaves whole
+a leaf whose input is not driven by a buffer of the tree itself (FLW-0982;
+only clkbuf_leaf_174 on this tree), and the next route stage (t14g) runs
+with it and with the 100 um bound as the flow's defaults.
+
+t11w stays the top of record, the last top with a whole signoff run. The
+flow's route stage now carries the settings of t14g (50%/30% margins,
+wires at most 100 um, leaves split before the repair but not behind a
+port-skew buffer), which rebuild neither t11r nor t11w; t14g itself has not
+been measured when this was written.

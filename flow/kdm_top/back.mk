@@ -109,7 +109,7 @@ export KDM_GRT_CAP_MARGIN ?= 30
 # global route are split in two (clock_split.tcl); 0 splits none.
 export KDM_GRT_CLOCK_SLEW ?= 55
 # Longest wire between two cells that the repair leaves, in um (0: none)
-export KDM_GRT_MAX_WIRE ?= 0
+export KDM_GRT_MAX_WIRE ?= 100
 TOP_GRT_REPAIR_VARS = KDM_GRT_SLEW_MARGIN KDM_GRT_CAP_MARGIN KDM_GRT_CLOCK_SLEW KDM_GRT_MAX_WIRE
 
 $(BACK_KEYS)/grt_repair.key: FORCE

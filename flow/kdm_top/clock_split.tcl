@@ -73,6 +73,20 @@ proc kdm_clock_leaf_split { limit } {
     set out [$inst findITerm Y]
     set net [$out getNet]
     set in_net [[$inst findITerm A] getNet]
+    # A leaf behind one of the tree stage's port-skew delay buffers (BUFx2,
+    # port_skew.tcl) is left whole: its twin would hang a second BUFx12 on
+    # that buffer's output, and on t14c and t14f the port registers behind
+    # port_skew_buf_3 then came 136 and 186 ps after the mean.
+    set source ""
+    foreach iterm [$in_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [[$iterm getInst] getName]
+      }
+    }
+    if { ![string match clkbuf_* $source] } {
+      utl::info FLW 982 "clock leaf split: [$inst getName] ([format %.1f $worst] ps) left whole, driven by $source"
+      continue
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] && [$iterm getInst] ne $inst } {

@@ -44,7 +44,8 @@ kdm_grt_report "first global route"
 # moves are routed again incrementally, with the flow's global-route
 # settings (grt_pre.tcl), and the estimate is taken again: the estimator does
 # not follow edits made outside the resizer (EST-0104 in a repair after a
-# split without it). Split after the repair instead (t14c), the leaves moved
+# split without it; a standalone trial on t11r's first global route showed
+# the repair to run after the two estimates below). Split after the repair instead (t14c), the leaves moved
 # the clock under repaired scan links and left hold -21.6 ps at FF.
 source [file join [file dirname [file normalize [info script]]] clock_split.tcl]
 if { $::env(KDM_GRT_CLOCK_SLEW) > 0 } {
@@ -53,6 +54,9 @@ if { $::env(KDM_GRT_CLOCK_SLEW) > 0 } {
   kdm_clock_leaf_split $::env(KDM_GRT_CLOCK_SLEW)
   detailed_placement
   global_route -end_incremental
+  # A placement estimate first clears the nets that the edits invalidated;
+  # the global-route estimate alone left them so (EST-0104).
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   kdm_grt_report "clock leaves split"
 }

@@ -34,6 +34,18 @@ flavour, and rerouting them with the other wires held has not yet found
 room (`runs/top_frozen_outline.rst`). The top's figures below are t11w's
 unless a row names another run.
 
+Since t11w the top's route stage has changed (commit 37f6489 and after):
+the repair on the first global route works to 50%/30% slew and capacitance
+margins, and clock leaves whose slowest pin reads over 55 ps on the
+estimate are split in two. In partial signoff runs (slack, clocks,
+electrical) of these trials, t14bw (margins only) passes slack and keeps one
+slew pin (t11w 77) but 12 clock pins over 60 ps on one leaf; t14cw (leaves
+split after the repair) passes clocks, keeps two slew pins and misses hold
+by 21.6 ps at FF on scan links. The split had hung a leaf's twin on a
+port-skew delay buffer; t14g, with that fixed, is the flow's route stage
+now and has not been measured yet. So `make signoff` from a clean checkout
+builds t14g's top, not t11w.
+
 ## Targets and measured results
 
 Figures come from the runs named, recorded in `runs/`. p08 and e03 were
@@ -140,11 +152,14 @@ Open (`signoff/pending`, and `runs/`):
   the threshold-voltage ECO (t11w: 162 to 77), and a reroute of three of
   the long nets with every other wire held (did not converge: 60
   violations after five iterations; with the 4,114 short nets near them
-  routed again too, about 120 and oscillating). What limits them is the
-  strip's capacity; the next steps are a wider corridor of freed nets for
-  an ECO that buffers them, or relieving the strip itself (the selector's
-  class-size logic spread over the busiest cut, or the records carried in
-  two beats, an RTL change).
+  routed again too, about 120 and oscillating). The cause of most slews
+  was the route stage's repair margin: their nets had read under the limit
+  on the global route's estimate and up to 1.45 times more once routed.
+  Route stages repaired to a 50% slew margin (t14b to t14f) leave one or
+  two slew pins after the threshold-voltage ECO, and splitting the slowest
+  clock leaves passes the clock check (t14cw), but none of them has yet
+  passed slack, clocks and electrical together (partial runs in
+  `runs/excerpts/kdm_top_t14*_partial.txt`); t14g is next.
 - The global route of the top ends with an overflow of about 570 in the
   layer totals after ten rounds; with 50 rounds it reaches none (g50) but
   detours the clock wires (setup -619 ps on that route), so the
