@@ -278,8 +278,15 @@ it, the fix, and the run or check that covers it.
        (t11f, t11g). The threshold-voltage ECO, which changes no wire
        (t11w, flow/kdm_top/eco_vt.tcl), meets setup (+8.3 ps at SS) and
        hold (+3.0 ps at FF) in the whole signoff run, and brings the slews
-       from 162 to 77, whose drivers are already of the fastest flavour;
-       slack closed, slews not closed
+       from 162 to 77, whose drivers are already of the fastest flavour.
+       Those nets had read under the limit on the global route's estimate
+       and up to 1.45 times more once routed: repaired to a 50% margin
+       (t14b), the routed top keeps one slew pin after the same ECO and
+       passes slack in a partial signoff run, but 12 clock pins of one leaf
+       read 69.6 ps at TT; splitting the slowest leaves (t14c) passes the
+       clock check but, done after the repair, left FF hold -21.6 ps
+       (runs, Route stage with wider repair margins). Slack closed on t11w,
+       slews and clock pin slew not closed
    * - I-3
      - The top's grid reached each partition through M6 straps 11.68 um
        apart and was sized for 175 mW, where the partitions draw 445 mW.

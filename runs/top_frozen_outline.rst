@@ -671,6 +671,14 @@ Second global routes (``runs/excerpts/kdm_top_t14_grt_slews.txt``, by
      - -35.6 ps
      - 0 / 6 / 17
      - 81.6 ps (leaf_89, 6 pins)
+   * - t14g
+     - 50%, 30%, wires at most 100 um
+     - 9, before the repair (leaf_174 left whole)
+     - 3,366
+     - 486
+     - +24.7 ps
+     - 0 / 3 / 10
+     - 81.7 ps (leaf_89, 6 pins)
 
 t14a was stopped in its detailed route once t14b's global route read
 better, to free its cores for t14c. t14b routed to no violation (detailed
@@ -713,7 +721,8 @@ its ECO session, one slew pin, but hold -52.0 ps at FF and a port skew of
 186.2 ps: the split had hung the twin of clkbuf_leaf_174 on the output of
 port_skew_buf_3, a BUFx2 delay buffer that the tree stage puts in front of
 that leaf to balance its port registers, so that a weak buffer drove two
-BUFx12 inputs some way apart. t14c had the same twin (port skew 136.1 ps
+BUFx12 inputs some way apart (its ECO was stopped after 22 port-skew
+steps, at 83.6 ps). t14c had the same twin (port skew 136.1 ps
 after routing, FF hold -21.6 ps after its ECO). The split now leaves whole
 a leaf whose input is not driven by a buffer of the tree itself (FLW-0982;
 only clkbuf_leaf_174 on this tree), and the next route stage (t14g) runs
@@ -722,5 +731,6 @@ with it and with the 100 um bound as the flow's defaults.
 t11w stays the top of record, the last top with a whole signoff run. The
 flow's route stage now carries the settings of t14g (50%/30% margins,
 wires at most 100 um, leaves split before the repair but not behind a
-port-skew buffer), which rebuild neither t11r nor t11w; t14g itself has not
-been measured when this was written.
+port-skew buffer), which rebuild neither t11r nor t11w. t14g's second global
+route is the best of the trials on the estimate (table above); its detailed
+route had not ended when this was written.
