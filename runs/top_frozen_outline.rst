@@ -728,6 +728,13 @@ a leaf whose input is not driven by a buffer of the tree itself (FLW-0982;
 only clkbuf_leaf_174 on this tree), and the next route stage (t14g) runs
 with it and with the 100 um bound as the flow's defaults.
 
+A whole signoff run of t14bw (without ``--record``;
+``runs/excerpts/kdm_top_t14bw_whole_run.txt``) had passed 24 checks, among
+them slack, equiv, lvs, routing, ir, power, gatesim and mutants, with
+electrical (the one slew pin) and clocks (the 12 pins of clkbuf_leaf_181)
+open, when its drc check had not ended after 99 minutes beside t14g's
+route; it has no verdict in these records.
+
 t11w stays the top of record, the last top with a whole signoff run. The
 flow's route stage now carries the settings of t14g (50%/30% margins,
 wires at most 100 um, leaves split before the repair but not behind a

@@ -41,10 +41,15 @@ estimate are split in two. In partial signoff runs (slack, clocks,
 electrical) of these trials, t14bw (margins only) passes slack and keeps one
 slew pin (t11w 77) but 12 clock pins over 60 ps on one leaf; t14cw (leaves
 split after the repair) passes clocks, keeps two slew pins and misses hold
-by 21.6 ps at FF on scan links. The split had hung a leaf's twin on a
-port-skew delay buffer; t14g, with that fixed, is the flow's route stage
-now and has not been measured yet. So `make signoff` from a clean checkout
-builds t14g's top, not t11w.
+by 21.6 ps at FF on scan links. A whole signoff run of t14bw passed 24
+checks (slack, equiv, lvs, routing, ir and power among them) with those two
+open, but its drc check had not ended when these records were written. The
+split had hung a leaf's twin on a port-skew delay buffer; t14g, with that
+fixed and wires bounded to 100 um, is the flow's route stage now: its
+second global route is the best of the trials (overflow 486, setup +24.7
+ps and 3 data pins over 256 ps on the estimate), and its detailed route had
+not ended. So `make signoff` from a clean checkout builds t14g's top, not
+t11w, and its figures are not yet known.
 
 ## Targets and measured results
 
