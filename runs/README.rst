@@ -292,7 +292,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t14b
      - kdm_top
-     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial signoff run, and a whole run whose drc had not ended
+     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial and whole signoff runs (27 checks pass; electrical 1 pin and clocks 12 pins open)
      - +23.8 (signoff, SS)
      - 0.0
      - +1.7 (signoff, FF)

@@ -728,12 +728,14 @@ a leaf whose input is not driven by a buffer of the tree itself (FLW-0982;
 only clkbuf_leaf_174 on this tree), and the next route stage (t14g) runs
 with it and with the 100 um bound as the flow's defaults.
 
-A whole signoff run of t14bw (without ``--record``;
-``runs/excerpts/kdm_top_t14bw_whole_run.txt``) had passed 24 checks, among
-them slack, equiv, lvs, routing, ir, power, gatesim and mutants, with
-electrical (the one slew pin) and clocks (the 12 pins of clkbuf_leaf_181)
-open, when its drc check had not ended after 99 minutes beside t14g's
-route; it has no verdict in these records.
+A whole signoff run of t14bw (without ``--record``, 109 min beside t14g's
+route; ``runs/excerpts/kdm_top_t14bw_whole_run.txt``) passed 27 checks,
+among them slack (setup +23.8 ps at SS, hold +1.7 ps at FF), drc, lvs,
+equiv, routing, ir (1.514%), power (457.1 mW) and mutants; open were
+electrical (the one slew pin) and clocks (the 12 pins of clkbuf_leaf_181,
+69.6 ps at TT), and the record check failed on the cell area, 3,503.9 um2
+against t11w's recorded 3,260.7 um2: the wider margins add about 240 um2 of
+buffers. Port skew 52.0 ps.
 
 t11w stays the top of record, the last top with a whole signoff run. The
 flow's route stage now carries the settings of t14g (50%/30% margins,

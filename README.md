@@ -41,9 +41,10 @@ estimate are split in two. In partial signoff runs (slack, clocks,
 electrical) of these trials, t14bw (margins only) passes slack and keeps one
 slew pin (t11w 77) but 12 clock pins over 60 ps on one leaf; t14cw (leaves
 split after the repair) passes clocks, keeps two slew pins and misses hold
-by 21.6 ps at FF on scan links. A whole signoff run of t14bw passed 24
-checks (slack, equiv, lvs, routing, ir and power among them) with those two
-open, but its drc check had not ended when these records were written. The
+by 21.6 ps at FF on scan links. A whole signoff run of t14bw passed 27
+checks (slack, drc, lvs, equiv, routing, ir and power among them) with those
+two open; its record check failed, since its cell area (3,503.9 um2, the
+wider margins' buffers) differs from t11w's recorded 3,260.7 um2. The
 split had hung a leaf's twin on a port-skew delay buffer; t14g, with that
 fixed and wires bounded to 100 um, is the flow's route stage now: its
 second global route is the best of the trials (overflow 486, setup +24.7
