@@ -190,7 +190,18 @@ and runs/signoff.csv holds the figures that signoff records.
      - 1 (the same M4 short, inside the macro's obstruction; signoff's decks do not see it)
      - 88,121 (synth)
      - 13,059
-     - 54% (p08 final report)
+     - 54% (p08 final report); 54.43% by the routed floorplan check
+   * - h5
+     - kdm_part
+     - tree stage of p08 again with a 5 ps hold margin (trial, not routed)
+     - -6.9 (after tree)
+     - -14.5
+     - +3.5 (after tree, FF)
+     - n/a
+     - n/a
+     - 5,878 hold buffers at the tree
+     - n/a
+     - 53.44% after the tree (p08 54.05%); partition_frozen_outline.rst
    * - t04 to t09
      - kdm_top
      - global route trials on the frozen outline

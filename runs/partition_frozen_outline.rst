@@ -168,3 +168,75 @@ rebuilds e03; the top's ECO keeps it, and it does nothing on a clean route.
 A fix at the cause would keep the router's M4 off the macro's pin column,
 for example with a routing blockage over the last 0.1 um of each staging
 macro's pin edge, in a new route of the partition.
+
+
+Utilization of the routed partition and the hold margin (h5)
+============================================================
+
+The routed floorplan check holds the partition to 54% of the core (cells,
+taps and macros over 27,027.2 um2), and e03 reads 54.43%: 115.4 um2 over.
+Cell area by kind in e03's final database (``openroad -python``, counting
+instances by name; fill and decap left out, as in the check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Share of the core
+   * - logic (synthesized, resized)
+     - 86,443
+     - 11,765.1
+     - 43.53%
+   * - SRAM macros
+     - 5
+     - 1,532.4
+     - 5.67%
+   * - hold buffers
+     - 9,021
+     - 670.4
+     - 2.48%
+   * - clock tree
+     - 1,683
+     - 284.1
+     - 1.05%
+   * - slew and capacitance repair
+     - 1,300
+     - 242.4
+     - 0.90%
+   * - well taps
+     - 4,054
+     - 118.2
+     - 0.44%
+   * - spare cells
+     - 990
+     - 97.1
+     - 0.36%
+
+Of the 9,021 hold buffers the tree stage put in 8,114 (54.05% of the core
+after it), the global route's repair 470 and the ECO the rest. Nearly every
+scan link between neighbouring flops needs one at FF with the 10 ps hold
+margin, which the partition keeps because hold inside a block reads 4 to 6
+ps worse in flat timing than alone (flat timing of t11w with e03: hold
++2.9 ps at FF against the partition's +9.3 ps alone).
+
+Trial h5 repeated the tree stage from p08's stitched placement with a hold
+margin of 5 ps (``make -f flow/kdm_part_back.mk BACK_WORK=build/kdm_part_h5
+HOLD_SLACK_MARGIN=5 ORFS_CORES=4``, tree stage only)::
+
+    [INFO RSZ-0046] Found 4795 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5878 hold buffers.
+
+    tree stage            hold buffers   area (um2)   utilization   worst hold at FF
+    p08, 10 ps margin     8,114          591.5        54.05%        +8.5 ps
+    h5, 5 ps margin       5,878          428.5        53.44%        +3.5 ps
+
+The 163 um2 that h5 saves would bring the routed partition under 54%, but
+its +3.5 ps is less than the 4 to 6 ps that the partition loses in flat
+timing, so hold would fail at the top. The 54% target and the hold margin
+that flat timing needs are in conflict on this netlist and outline; the
+partition stays at 10 ps and 54.43%, and the target is listed as open.
+A margin between the two (6 to 7 ps), or hold buffers of less area per
+picosecond, would need a new partition route, ECO and views, and the top
+built again on them; h5 went no further than the tree stage.
