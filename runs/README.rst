@@ -323,6 +323,72 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t14g
+     - kdm_top
+     - as t14b, wires at most 100 um, nine leaves split before the repair (leaf_174 left whole), routed with no violation; threshold-voltage ECO (t14gw) stopped in its last pass
+     - +5.0 (ECO session, SS)
+     - n/a
+     - -31.0 (ECO session, FF); port skew 73.6 ps
+     - 486 (second global route)
+     - 0
+     - 17,340
+     - n/a
+     - n/a
+   * - t14h
+     - kdm_top
+     - t14g's repaired block, second global route only, clock nets on M4 to M7 in the pre-route script (as the platform already sets them)
+     - +24.7 (estimate, SS)
+     - n/a
+     - -29.7 (estimate, SS); port skew 91.4 ps
+     - 486 (equal to t14g)
+     - not routed
+     - 17,340
+     - n/a
+     - n/a
+   * - t14i
+     - kdm_top
+     - t14g's repaired block, second global route only, clock nets on M5 to M7
+     - +16.6 (estimate, SS)
+     - n/a
+     - -4.0 (estimate, SS); port skew 88.8 ps
+     - 972 (748 on M6)
+     - not routed
+     - 17,340
+     - n/a
+     - n/a
+   * - t15a
+     - kdm_top
+     - tree stage with -sink_clustering_levels 2 and first global route: the same tree as t11's
+     - -64.7 (estimate, SS)
+     - n/a
+     - -82.7 (estimate, SS); port skew 71.5 ps
+     - 668
+     - not routed
+     - 17,340
+     - n/a
+     - n/a
+   * - t15b
+     - kdm_top
+     - tree stage with -distance_between_buffers 50 and first global route
+     - -83.2 (estimate, SS)
+     - n/a
+     - -136.7 (estimate, SS); port skew 127.7 ps
+     - 672
+     - not routed
+     - 17,340
+     - n/a
+     - n/a
+   * - t14b2
+     - kdm_top
+     - t14b's route stage again from the committed scripts with KDM_GRT_CLOCK_SLEW=0 and KDM_GRT_MAX_WIRE=0: repaired block equal to t14b's (md5 of 4_cts.odb)
+     - see t14b
+     - n/a
+     - see t14b
+     - see t14b
+     - see t14b
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -350,9 +416,10 @@ Records:
 * top_track_budget.rst, top_ir_budget.rst and view_accuracy.rst cover the
   analysis of t02: the track budget of the strip, the static drop from feed
   point to partition pin, and the partition views against flat timing.
-* partition_frozen_outline.rst covers p08, e02 and e03, and
+* partition_frozen_outline.rst covers p08, e02, e03 and the partition's
+  utilization with the tree-stage trial h5, and
   top_frozen_outline.rst the top's trials t04 to t09, t10, g50, t10e1,
-  t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial and the route
-  stages t14a to t14f.
+  t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial, the route
+  stages t14a to t14i and the tree trials t15a and t15b.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

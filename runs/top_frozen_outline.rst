@@ -737,9 +737,72 @@ electrical (the one slew pin) and clocks (the 12 pins of clkbuf_leaf_181,
 against t11w's recorded 3,260.7 um2: the wider margins add about 240 um2 of
 buffers. Port skew 52.0 ps.
 
-t11w stays the top of record, the last top with a whole signoff run. The
-flow's route stage now carries the settings of t14g (50%/30% margins,
-wires at most 100 um, leaves split before the repair but not behind a
-port-skew buffer), which rebuild neither t11r nor t11w. t14g's second global
-route is the best of the trials on the estimate (table above); its detailed
-route had not ended when this was written.
+At the time, t11w stayed the top of record and the flow's route stage
+carried t14g's settings (50%/30% margins, wires at most 100 um, leaves split
+before the repair but not behind a port-skew buffer). The next section
+records t14g's outcome and the return to t14b's settings.
+
+
+t14g routed, and the tree's branch nets in the strip (t14h, t14i, t15a, t15b)
+==============================================================================
+
+t14g's detailed route (8 threads, 1 h 53 min beside the partition's
+placement and route in another work area) ended with no violation after
+some twenty iterations (82 in the sixth, 50 in the seventh, 27 in the
+twelfth). Its threshold-voltage ECO (``runs/excerpts/kdm_top_t14g_clock_branches.txt``)
+read the routed block as::
+
+    Vt ECO routed: ss setup -81.5 ss hold -15.3 tt setup 126.8 tt hold -35.0 ff setup 215.3 ff hold -55.0, 0 pins over the slew limit
+    Vt ECO after port skew (worst 73.6 ps): ...
+    Vt ECO after 0 slew, then 2 setup and 3 hold swaps: ss setup 5.0 ss hold 1.5 tt setup 194.1 tt hold -9.4 ff setup 255.0 ff hold -31.0, 0 pins over the slew limit
+
+No pin is over the slew limit (t14b: 3 before its ECO, 1 after), but the
+port skew stops at 73.6 ps (57 allowed) and FF hold at -31.0 ps. The ECO
+was stopped after 1 h 40 min in its pass of hold swaps on capturing clocks
+(t14b's whole ECO took 15 minutes), and t14g had no signoff run: its port
+skew alone fails the clocks check.
+
+Cause. The late port registers are those of clkbuf_leaf_171 to _173 and
+_177/_178 under the tree's level-4 branch clkbuf_4_2__f, at 126 to 136 ps
+from the mean of all registers after routing (t14b: 64 to 74 ps). The
+capture clock path of pin_data[57] (same excerpt, flow/scripts/routed_clock_path.tcl,
+TT) shows the difference on one wire: clkbuf_4_2__f's net carries 71.7 fF
+in t14g against 44.4 fF in t14b, and the slew at clkbuf_leaf_172's input
+is 245.9 ps against 92.8 ps, for a wire delay of 74.7 ps against 26.5 ps.
+The net joins 13 leaf buffers spread over 112 um of the strip's congested
+middle, and its routed wire is 301 um long against 149 um in t14b. The
+second global route already showed it: on its estimate at SS
+(flow/scripts/grt_clock.tcl) t14g's port skew is 91.4 ps and hold -29.7
+ps, t14b's 72.1 ps and +5.5 ps, and the slowest input slew among a
+branch's loads is 246.9 ps on clkbuf_4_2__f's net (t14b 150.4 ps). The 100
+um wire bound and the split add some 1,750 buffers and twins to the same
+middle, and the branch nets of the tree, each a level-4 buffer driving 9 to
+21 leaves across about 110 um, take the detours.
+
+What does not fix it, judged on the global route's estimate (same excerpt):
+
+* t14h: clock nets on M4 to M7 in the pre-route script. The platform's own
+  set-up already routes them there; the second global route came out the
+  same as t14g's (overflow 486, port skew 91.4 ps).
+* t14i: clock nets on M5 to M7 (t14g's repaired block, second global route
+  only). The branch slews fall (175.5 ps on clkbuf_4_2__f's net) and hold
+  reads -4.0 ps, but the port skew stays at 88.8 ps and the overflow grows
+  from 486 to 972, 748 of it on M6, where the legs have their band.
+* t15a: the tree with ``-sink_clustering_levels 2``: the tree builder made
+  the same tree as t11's (234 buffers, the same port skew and hold buffers).
+* t15b: the tree with ``-distance_between_buffers 50`` (232 buffers, one
+  level fewer): on its first global route port skew 127.7 ps, hold
+  -136.7 ps and a branch slew of 307.3 ps, against t11's tree's 71.5 ps,
+  -82.7 ps and 151.8 ps.
+
+A fix at the cause would give the tree shorter branch nets in the strip:
+more H-tree levels along its length, so that a level-4 buffer drives fewer
+leaves over a shorter span. The tree builder stops its H-tree when a branch
+holds at most 15 clusters (CTS-0032), and no option tried here moved that.
+
+The route stage therefore goes back to t14b's settings (KDM_GRT_CLOCK_SLEW=0
+and KDM_GRT_MAX_WIRE=0 in flow/kdm_top/back.mk, 50%/30% margins). With
+them the committed scripts rebuild t14b's repaired block byte for byte (md5
+of 4_cts.odb, run t14b2), and t14bw, the threshold-voltage ECO on t14b,
+becomes the top of record: its whole signoff run with ``--record`` is in
+``runs/excerpts/kdm_top_t14bw_record_run.txt``.

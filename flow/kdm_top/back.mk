@@ -107,9 +107,16 @@ export KDM_GRT_SLEW_MARGIN ?= 50
 export KDM_GRT_CAP_MARGIN ?= 30
 # Clock leaves whose slowest pin reads over this many ps at SS on the first
 # global route are split in two (clock_split.tcl); 0 splits none.
-export KDM_GRT_CLOCK_SLEW ?= 55
-# Longest wire between two cells that the repair leaves, in um (0: none)
-export KDM_GRT_MAX_WIRE ?= 100
+# Longest wire between two cells that the repair leaves, in um (0: none).
+# Both are off: with the split and the 100 um bound (t14g) the routed top
+# passed the slew limit everywhere, but the branch nets of the tree in the
+# strip's middle came out longer (clkbuf_4_2__f: 301 um of wire against
+# 149 um in t14b) and the port skew (73.6 ps after the ECO) and hold at FF
+# (-31.0 ps) failed, where t14b, with neither, leaves one slew pin and 12
+# clock pins of one leaf (runs/top_frozen_outline.rst, t14g). With both at 0
+# the stage rebuilds t14b's repaired block byte for byte.
+export KDM_GRT_CLOCK_SLEW ?= 0
+export KDM_GRT_MAX_WIRE ?= 0
 TOP_GRT_REPAIR_VARS = KDM_GRT_SLEW_MARGIN KDM_GRT_CAP_MARGIN KDM_GRT_CLOCK_SLEW KDM_GRT_MAX_WIRE
 
 $(BACK_KEYS)/grt_repair.key: FORCE
