@@ -118,7 +118,7 @@ top-gds: top-place
 
 # The manifest names the run of each level's layout.
 PART_RUN ?= e03
-TOP_RUN ?= t11w
+TOP_RUN ?= t14bw
 
 views: top-gds
 	$(PART_BACK_MAKE) part-handoff

@@ -285,8 +285,15 @@ it, the fix, and the run or check that covers it.
        passes slack in a partial signoff run, but 12 clock pins of one leaf
        read 69.6 ps at TT; splitting the slowest leaves (t14c) passes the
        clock check but, done after the repair, left FF hold -21.6 ps
-       (runs, Route stage with wider repair margins). Slack closed on t11w,
-       slews and clock pin slew not closed
+       (runs, Route stage with wider repair margins). Split before the
+       repair and with wires bounded to 100 um (t14g), the routed top had
+       no slew pin, but a branch net of the tree in the strip's middle
+       doubled its wire and port skew (73.6 ps) and FF hold (-31.0 ps)
+       failed after the ECO (runs, t14g routed). The route stage went back
+       to t14b's settings; the whole signoff run of t14bw with --record
+       passes slack (setup +23.8 ps at SS, hold +1.7 ps at FF) and keeps one
+       slew pin (0.3395 ns at SS). Slack closed (t14bw), one slew pin not
+       closed
    * - I-3
      - The top's grid reached each partition through M6 straps 11.68 um
        apart and was sized for 175 mW, where the partitions draw 445 mW.
@@ -372,8 +379,12 @@ it, the fix, and the run or check that covers it.
        100 ps. The threshold-voltage ECO (t11w) makes the late half's trunk
        faster and the early half's slower, and the whole signoff run of
        t11w reads 48.7, 48.7 and 52.1 ps at SS, TT and FF (57 allowed);
-       closed. Clock pin slew 75.8 ps at TT on 2 pins at the far end of a
-       long leaf net stays open
+       closed, and t14bw, the top of record now, 52.0 ps. Clock pin slew
+       stays open: 69.6 ps at TT on 12 pins of clkbuf_leaf_181 in t14bw
+       (t11w 75.8 ps on 2 pins); the leaf splits that clear it (t14c, t14g)
+       cost hold or port skew, since the tree's branch nets in the strip
+       are long and their routes vary with its congestion (runs, t14g
+       routed)
    * - I-11
      - The top's Liberty view gave scan_out[16] 23.0 ps less delay than flat
        timing at SS (t10): write_timing_model takes the driver's lumped
@@ -383,3 +394,15 @@ it, the fix, and the run or check that covers it.
        with each load of the table set there.
      - make top-view-check on t10 (every group within 7.8 ps) and make
        top-view-check-negative
+   * - I-12
+     - The routed partition (e03) fills 54.43% of its core against the 54%
+       that its outline was sized for: the routed floorplan check fails by
+       115 um2.
+     - moderate
+     - None landed. Hold buffers take 670 um2 (9,021 cells), nearly one on
+       every scan link at FF with the 10 ps hold margin that flat timing
+       needs; a tree stage at 5 ps (h5) puts in 5,878 instead of 8,114 and
+       would reach about 53.8%, but leaves +3.5 ps, less than the 4 to 6 ps
+       that hold loses in flat timing (runs, Partition on the frozen
+       outline, utilization and the hold margin).
+     - make routed-floorplan-check: fails on e03; not closed

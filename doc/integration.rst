@@ -109,42 +109,42 @@ budgets), and the chip's paths to and from the block must fit within them.
      - 515 ps of the core_clk period, from the mean clock arrival of the
        block's registers
      - BUFx2 driver
-     - +84.2 (in_data[57])
-     - +38.1 (in_data[65])
+     - +83.6 (in_data[57])
+     - +30.4 (in_data[65])
    * - stream out
      - 460 ps
      - 5 fF
-     - +355.4 (in_ready)
-     - +34.4 (out_data[81])
+     - +354.7 (in_ready)
+     - +36.3 (out_data[81])
    * - register in
      - 2.5 ns of the reg_clk period
      - BUFx2 driver
-     - +2,129.2
-     - +18.4
+     - +2,100.2
+     - +18.7
    * - register out
      - 2.5 ns
      - 10 fF
-     - +2,115.4
-     - +57.7
+     - +2,133.8
+     - +57.8
    * - scan in
      - shift budgets of the plan
      - BUFx2 driver
-     - +154.5 (scan_in[8])
-     - +9.9 (scan_in[16])
+     - +120.6 (scan_in[8])
+     - +9.4 (scan_in[16])
    * - scan out
      - shift budgets of the plan
      - 10 fF
-     - +37.3 (scan_out[3])
-     - +136.7
+     - +50.1 (scan_out[3])
+     - +138.7
 
-The slacks are those of the top's whole signoff run on t11w in mission
+The slacks are those of the top's whole signoff run on t14bw in mission
 mode (``python3 scripts/port_slack.py build/signoff/kdm_top``), which is
-not a signed-off layout: 77 slews over the limit and the clock pin slew on
-2 pins are open, while every port group meets setup and hold and the port
-registers lie within 57 ps of the mean clock arrival at every corner
-(48.7, 48.7 and 52.1 ps at SS, TT and FF). The mean insertion delay of
-core_clk from the pin to the block's registers is 598.2 ps at SS, 454.6 ps
-at TT and 373.9 ps at FF in that run; the chip's tree must see
+not a signed-off layout: one slew pin and the clock pin slew on 12 pins are
+open, while every port group meets setup and hold and the port registers
+lie within 57 ps of the mean clock arrival at every corner (51.7, 52.0 and
+51.4 ps at SS, TT and FF). The mean insertion delay of core_clk from the
+pin to the block's registers is 605.2 ps at SS, 458.1 ps at TT and 375.1 ps
+at FF in that run; the chip's tree must see
 the block's clock pin as a sink with that latency.
 
 
@@ -190,9 +190,9 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9: M8
 straps of 1.6 um with each rail every 5.4 um, and M9 straps of 3.2 um with
 each rail every 40 um, the columns centred on the die. The chip must provide
 nothing below M9 over the block. The partitions inside take power on M5. The
-block draws 456.9 mW at TT (signoff power of t11w), of which each partition
+block draws 457.1 mW at TT (signoff power of t14bw), of which each partition
 55.6 mW (e03). The static drop is VDD 1.466% and VSS 1.514% at the top
-(t11w) and VDD 0.372% and VSS 0.396% inside a partition (e03).
+(t14bw) and VDD 0.372% and VSS 0.396% inside a partition (e03).
 
 The block's static IR-drop budget (plan, section Power) assumes this feed
 model, which the chip must provide:
@@ -203,12 +203,40 @@ model, which the chip must provide:
 * feed points along the M9 straps under each pad.
 
 
+Known risks and how the layout meets them
+=========================================
+
+The requirements name three risks (section Known risks). Figures are from
+t14bw with e03 unless named.
+
+* All 256 data pins enter on the south edge and serve eight partitions, the
+  farthest across the whole array, with the top on M6 and M7 over them.
+  Each data port is registered within 2.7 um of its pin (routed floorplan
+  check, out_data[122] farthest). The two legs that carry the record to
+  the partitions run in the strip and in a band of M6 along the
+  partitions' south edge that the grid keeps free of straps (runs, Top
+  track budget and the M6 band). In the final route the top uses
+  103,651 um of M6 and 6,094 um of M7 among 491,334 um of wire, and the
+  detailed route ends with no violation, but the strip's global route
+  still overflows by 652 in its layer totals after ten rounds (t14b), which
+  the detailed router takes up: the margin is used up in the strip's
+  middle, and the two open items of the top (one slew pin, the clock pin
+  slew of one leaf) sit there. The stream-in group meets setup by 83.6 ps
+  at SS.
+* The selector's 63-way compare fans out to every partition: its record of
+  183 bits reaches all eight through the legs' register stages. The
+  tightest path into a partition in flat timing is into partition 0's
+  record registers, +23.2 ps at SS (make flat-timing, func).
+* The lane recurrence and the staging read with its bank mux are inside
+  the partition, which is signed off: the staging read's three stages meet
+  setup by +694.7, +642.3 and +498.4 ps at SS (technology-change record).
+
 Status
 ======
 
 kdm_part is signed off (e03). kdm_top is not: in its whole signoff run on
-t11w, 27 checks pass, among them slack (setup +8.3 ps at SS, hold +3.0 ps at
-FF), drc, lvs and equiv, and two stay open: electrical (77 pins over the
-0.32 ns slew limit at SS, all on long nets in the strip) and clocks (clock
-pin slew 75.8 ps at TT on 2 pins, 60 allowed; the port skew passes). The
-README lists them with what limits them.
+t14bw, 27 checks pass, among them slack (setup +23.8 ps at SS, hold +1.7 ps
+at FF), drc, lvs and equiv, and two stay open: electrical (one pin over the
+0.32 ns slew limit, 0.3395 ns at SS on a scan link in the strip) and clocks
+(clock pin slew 69.6 ps at TT on 12 pins of one leaf, 60 allowed; the port
+skew passes). The README lists them with what limits them.

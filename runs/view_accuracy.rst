@@ -596,3 +596,13 @@ another flavour), the views were written again and both checks ran on them
 0 flat within 1.4 ps at SS and 0.8 ps at FF, and t11w's views with the flat
 top within 5.3 ps at SS (register in) and 5.0 ps at FF (register in), as
 on t11r.
+
+On t14bw
+========
+
+The top of record moved to t14bw (route stage t14b with the
+threshold-voltage ECO), and both checks ran on it with its views written
+again, one corner a session (excerpts/kdm_top_t14bw_own_checks.txt): e03's
+views agree with partition 0 flat within 1.0 ps at SS and 1.1 ps at FF,
+and t14bw's views with the flat top within 5.4 ps at SS (register in) and
+5.2 ps at FF (register in).
