@@ -805,4 +805,20 @@ and KDM_GRT_MAX_WIRE=0 in flow/kdm_top/back.mk, 50%/30% margins). With
 them the committed scripts rebuild t14b's repaired block byte for byte (md5
 of 4_cts.odb, run t14b2), and t14bw, the threshold-voltage ECO on t14b,
 becomes the top of record: its whole signoff run with ``--record`` is in
-``runs/excerpts/kdm_top_t14bw_record_run.txt``.
+``runs/excerpts/kdm_top_t14bw_record_run.txt``. t14b2 went on to route that
+block in detail (8 threads, beside the signoff run and the own checks); its
+violation counts per iteration followed t14b's exactly as far as they were
+read (24,746, 8,520, 6,577, 1,063, 270, 160, 84, 64, 34 after the ninth).
+
+The whole signoff run of t14bw with ``--record`` (104 minutes) says SIGNOFF
+OPEN: 27 checks pass and the two pending rows, electrical and clocks, hold
+the only failures, with the same figures as the earlier run without
+``--record``: setup +23.8 ps at SS, hold +1.7 ps at FF, port skew 51.7,
+52.0 and 51.4 ps at SS, TT and FF, IR VDD 1.466% and VSS 1.514%, 457.1 mW.
+The own checks on t14bw (``runs/excerpts/kdm_top_t14bw_own_checks.txt``)
+pass except the partition's utilization: flat timing in func and shift at
+SS and FF (setup +10.0 ps at SS, hold +1.7 ps at FF), the top's views
+within 5.4 ps of flat timing, e03's within 1.1 ps, IR sum VDD 1.838% and
+VSS 1.910%, SLVT share 6.62% of the top's own cells, the withdrawn macro in
+none of 15 files, the shift of all 17 chains, and the top's 58 floorplan
+items.
