@@ -303,14 +303,14 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t14b
      - kdm_top
-     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial and whole signoff runs (27 checks pass; electrical 1 pin and clocks 12 pins open)
+     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial and whole signoff runs, the last with --record (top of record; 27 checks pass; electrical 1 pin and clocks 12 pins open)
      - +23.8 (signoff, SS)
      - 0.0
      - +1.7 (signoff, FF)
      - 652 (second global route)
      - 0
      - 17,340
-     - n/a
+     - 3,504
      - n/a
    * - t14c
      - kdm_top
