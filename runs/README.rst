@@ -380,7 +380,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t14b2
      - kdm_top
-     - t14b's route stage again from the committed scripts with KDM_GRT_CLOCK_SLEW=0 and KDM_GRT_MAX_WIRE=0: repaired block equal to t14b's (md5 of 4_cts.odb)
+     - t14b's route stage and ECO again from the scripts of 112ca02 (KDM_GRT_CLOCK_SLEW=0, KDM_GRT_MAX_WIRE=0, the defaults since): repaired, routed, ECO and final databases equal to t14b's and t14bw's (md5)
      - see t14b
      - n/a
      - see t14b

@@ -806,9 +806,18 @@ them the committed scripts rebuild t14b's repaired block byte for byte (md5
 of 4_cts.odb, run t14b2), and t14bw, the threshold-voltage ECO on t14b,
 becomes the top of record: its whole signoff run with ``--record`` is in
 ``runs/excerpts/kdm_top_t14bw_record_run.txt``. t14b2 went on to route that
-block in detail (8 threads, beside the signoff run and the own checks); its
-violation counts per iteration followed t14b's exactly as far as they were
-read (24,746, 8,520, 6,577, 1,063, 270, 160, 84, 64, 34 after the ninth).
+block in detail and to run the ECO stage (8 threads, beside the signoff run
+and the own checks, ``make -f flow/kdm_top/back.mk`` with
+ROUTE_WORK=build/kdm_top_t14b2 and ECO_WORK=build/kdm_top_t14b2w). Its
+violation counts per iteration were t14b's (24,746 to 0 in 13 iterations),
+and its 5_route.odb, 6_final.odb, 6_final.def and 6_final.v have the md5 of
+t14b's; the SPEF differs only in its ``*DATE`` line. The threshold-voltage
+ECO made the same 103 swaps (6_0_eco_vt.tsv equal) with the same figures
+(final: setup +23.8 ps at SS, hold +1.7 ps at FF, port skew 52.0 ps, one
+slew pin), and its 6_0_eco.odb has the md5 of t14bw's, as do the filled
+block and the final 6_final.odb, 6_final.def and 6_final.v; the final SPEF
+again differs only in its date line. So the flow's defaults rebuild the
+top of record byte for byte at 8 threads.
 
 The whole signoff run of t14bw with ``--record`` (104 minutes) says SIGNOFF
 OPEN: 27 checks pass and the two pending rows, electrical and clocks, hold

@@ -42,10 +42,11 @@ wire, so that port skew (73.6 ps) and FF hold (-31.0 ps) failed after the
 ECO. The tree's level-4 branch nets, each driving 9 to 21 leaves over about
 110 um of the strip, are the weak point; two tree settings tried on the
 first global route did not shorten them (t15a, t15b). The route stage is
-back on t14b's settings, with which the committed scripts rebuild t14b's
-repaired block byte for byte (t14b2), and its detailed route followed
-t14b's iteration by iteration as far as it had run when these figures
-were written (`runs/top_frozen_outline.rst`).
+back on t14b's settings, with which the committed scripts rebuild t14bw
+byte for byte: in t14b2 the repaired block, the routed block, the
+database after the threshold-voltage ECO (the same 103 swaps) and the
+final database, DEF and netlist came out equal to t14b's and t14bw's (md5;
+the SPEF files differ only in their date line; `runs/top_frozen_outline.rst`).
 
 ## Targets and measured results
 
@@ -54,8 +55,8 @@ built with the scripts of commit 479e38d (views written again at 330e8db).
 The top's t11 (placement of t10, tree) was built with the scripts of
 b5dd426; t14b (route stage) with those of 37f6489 and t14bw (the
 threshold-voltage ECO on t14b) with the ECO scripts of f33c9e8, unchanged
-since; the scripts of 112ca02 rebuild t14b's repaired block byte for byte
-(run t14b2). The top's
+since; the scripts of 112ca02 rebuild t14b's repaired and routed block and
+t14bw's ECO database byte for byte (run t14b2). The top's
 figures were taken on the files of 112ca02: the whole signoff run of t14bw
 with `--record` and the own checks on it. t11w (scripts of f33c9e8), t10e1
 (80852e9) and g50 (a trial from the command line) are kept in the records;
