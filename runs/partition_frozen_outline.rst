@@ -240,3 +240,18 @@ partition stays at 10 ps and 54.43%, and the target is listed as open.
 A margin between the two (6 to 7 ps), or hold buffers of less area per
 picosecond, would need a new partition route, ECO and views, and the top
 built again on them; h5 went no further than the tree stage.
+
+
+Rebuild of the partition from a clean checkout (stopped)
+========================================================
+
+A clone of commit d305064 with its own empty build folder ran
+``make part-place`` and then ``flow/kdm_part_back.mk`` through detailed
+routing (8 threads), beside the top's runs. Its 3_place.odb and the
+stitched 3_place.odb have the md5 of the ones that e03 was built from. Its
+4_cts.odb differs by md5 but not in content: the same 8,114 hold buffers,
+cell area and tree summary, and DEF files written from both differ only in
+the order in which the supply nets list their cell pins. The run was
+stopped at the start of its ECO, to give the cores to the top's signoff
+run, so the routed partition, e03's ECO and views were not rebuilt from the
+clean checkout.
