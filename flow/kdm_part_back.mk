@@ -52,7 +52,23 @@ export PRE_CTS_TCL = $(PART_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(PART_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-PART_CTS_VARS = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST HOLD_SLACK_MARGIN
+PART_CTS_VARS = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST HOLD_SLACK_MARGIN KDM_PART_HOLD_CELLS
+
+# HOLD CELLS
+# The platform's list of cells not to use bars every name with xp in it,
+# and with them the delay cells HB1xp67 to HB4xp67, so hold was repaired
+# with BUFx2: 9,021 hold buffers (670.4 um2) in e03, whose routed
+# utilization is 54.43% against 54%. With KDM_PART_HOLD_CELLS=1 the back
+# end bars the other xp cells by name and frees the HB cells. At the tree
+# stage of p08's placement (trial h6, 10 ps margin) hold was repaired with
+# 4,773 HB4xp67 (487.1 um2) to +9.8 ps at FF, and utilization came to
+# 53.5% against p08's 54.05%. The synthesis and placement of the partition
+# keep the platform's list.
+KDM_PART_HOLD_CELLS ?= 0
+ifeq ($(KDM_PART_HOLD_CELLS),1)
+ORFS_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+	NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+endif
 
 $(BACK_KEYS)/cts.key: FORCE
 	@$(call back_key,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE),$(PART_CTS_VARS))

@@ -389,6 +389,50 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - h6
+     - kdm_part
+     - tree stage of p08 again with the 10 ps hold margin and the HB hold cells freed (trial, not routed)
+     - +0.2 (after tree)
+     - 0.0
+     - +9.8 (after tree, FF)
+     - n/a
+     - n/a
+     - 5,280 HB4xp67 hold buffers at the tree
+     - n/a
+     - 53.5% after the tree (p08 54.05%); partition_frozen_outline.rst
+   * - t16
+     - kdm_top
+     - routed fix on t14b's route: three clock leaves split from their parent nets, two nets buffered, neighbours' nets routed again; stopped after the threshold-voltage ECO
+     - -143.4 (ECO session, SS)
+     - n/a
+     - -109.5 (ECO session, FF); port skew 153.7 ps
+     - n/a
+     - 1,093 (router's own count)
+     - 17,340
+     - n/a
+     - n/a
+   * - t17
+     - kdm_top
+     - routed fix, new leaf buffer on the leaf net, changed nets only; stopped (DRT-1231 on a scan-enable pin, twice)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 17,340
+     - n/a
+     - n/a
+   * - t18
+     - kdm_top
+     - as t17, with the pin's own net routed again; stopped (violations at 334 for 12 iterations)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 334 (router's own count)
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations

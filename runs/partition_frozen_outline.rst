@@ -242,6 +242,33 @@ picosecond, would need a new partition route, ECO and views, and the top
 built again on them; h5 went no further than the tree stage.
 
 
+Hold cells of less area (h6)
+============================
+
+The platform's list of cells not to use bars every name with ``xp`` in it,
+and with them the hold cells HB1xp67 to HB4xp67, so every hold buffer of
+p08 and e03 is a BUFx2. Trial h6 repeated the tree stage of p08's stitched
+placement (same md5 as h5's) with the 10 ps margin and a list that bars the
+other ``xp`` cells by name and frees the HB cells (``make -f
+flow/kdm_part_back.mk BACK_WORK=build/kdm_part_h6 ORFS_CORES=4
+ORFS_DONT_USE=...``, tree stage only; the setting is now
+``KDM_PART_HOLD_CELLS=1`` in flow/kdm_part_back.mk)::
+
+    [INFO RSZ-0046] Found 6514 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5280 hold buffers.
+
+    tree stage            hold buffers          area (um2)   utilization   worst hold at FF
+    p08, 10 ps margin     8,114 BUFx2           591.5        54.05%        +8.5 ps
+    h5, 5 ps margin       5,878 BUFx2           428.5        53.44%        +3.5 ps
+    h6, 10 ps margin      5,280 HB4xp67         538.8        53.5%         +9.8 ps
+
+(utilization by the floorplan check on each 4_cts.odb; h6's tree summary
+reads setup +0.2 ps and hold +9.8 ps.) h6 keeps the hold margin that flat
+timing needs and comes within 0.1 point of h5's utilization, so the
+partition's third attempt at 54% is p09: h6's tree stage routed, repaired
+and mended by the ECO as e03 was, with ``KDM_PART_HOLD_CELLS=1``.
+
+
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================
 

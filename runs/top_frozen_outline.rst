@@ -831,3 +831,69 @@ within 5.4 ps of flat timing, e03's within 1.1 ps, IR sum VDD 1.838% and
 VSS 1.910%, SLVT share 6.62% of the top's own cells, the withdrawn macro in
 none of 15 files, the shift of all 17 chains, and the top's 58 floorplan
 items.
+
+
+Routed fix of the last slew misses (t16, t17)
+=============================================
+
+t14bw's open items were 12 clock pins of one leaf (clkbuf_leaf_181, 69.6
+ps at TT against 60) and one scan link (to
+u_selector.class_size[1][110]/SI, 0.3395 ns at SS against 0.32), whose
+drivers the threshold-voltage ECO had already made as fast as a flavour
+makes them. At TT in t14bw's signoff extraction, the leaf's 27 sinks sit
+along the south edge between x = 181 and 262 um with its driver at 209
+um: the 14 sinks east of 222 um read 45 to 69.6 ps and 531 to 540 ps of
+arrival, the 13 to the west 30 to 43 ps and 521 to 526 ps. The scan link
+runs from a BUFx16f at x = 413 um to the flop at x = 260 um over 209 um
+of routed wire. A stage between the ECO and the threshold-voltage ECO now
+finds such pins (flow/kdm_top/eco_fix_find.tcl, one corner a session:
+register clock pins within 1 ps of 60 ps at TT, standard-cell inputs
+within 10 ps of 320 ps at SS; the partitions' and memories' pins keep the
+limits of their own views) and mends them on the routed block
+(flow/kdm_top/eco_fix.tcl): a clock leaf's slow sinks (over 45 ps) get a
+copy of its driver at their centre, and a data net's slow sinks a BUFx6f
+half-way from the driver.
+
+t16, the first form, fed each new leaf buffer from the leaf's parent net
+and, like the ECO rounds, routed again the signal nets of every cell within
+0.3 um of a new one. With a margin of 3 ps it split three leaves
+(clkbuf_leaf_181, and 44 and 158, whose worst pins read 58.2 ps) and
+buffered two nets (the scan link, and a flop output to six pins that the
+flavour swaps later mend on their own). The router stopped twice on
+scan-enable pins without access (DRT-1231), which routed 121 and then 308
+nets again beside the first 93, and it ended with 1,093 violations (571
+shorts, 334 end-of-line keep-outs), unchanged over its last 57 iterations,
+all within 20 um of the south edge between x = 160 and 360 um; the two
+branch nets that it routed again (clknet_4_1 and clknet_4_3, 54 and 42
+violations) were among the worst. The threshold-voltage ECO that followed
+read setup -143.4 ps at SS, hold -109.5 ps at FF and port skew 153.7 ps
+from the mean on that block: the branch nets, routed again in the
+strip, detoured, as t14g's had. t16 was stopped there.
+
+t17 keeps every branch net: the new leaf buffer hangs on the leaf net
+itself, which puts one buffer delay on the slow sinks' clock. Those sinks
+lie within 3 ps of the mean port register arrival in t14bw (the port skew
+limit is 57 ps; the worst port register, u_selector.class_size[1][431],
+is 52 ps late and not on this leaf), so the delay is within their skew.
+The 1 ps margin leaves leaves 44 and 158 alone. No neighbour's net loses
+its wires; if the router finds a pin without access, only nets of at most
+8 pins near it are routed again, and the stage fails if the router leaves
+any violation. t17 added its three cells (the leaf buffer at x = 234.7 um,
+the two BUFx6f at 227.3 and 336.7 um) and routed 6 nets again, and the
+router stopped on u_gather.out_data[57]/SE, a scan-enable pin 80 um from
+the nearest new cell, twice: routing its 96 small neighbours' nets again
+did not free it. t18 also routed the pin's own net again (net8245, 12
+pins); the router then stopped on two more scan-enable pins
+(u_record_leg.held_record[180] and [127]), routed 361 nets again in all,
+and its violations fell from 1,324 to 343 in four iterations and then
+stayed at 334 for twelve. Both were stopped. On this routed block the
+router does not find access to some scan-enable pins once it routes in
+their region again, and nets routed again one by one in the strip's
+crowded rows do not come out clean, as in the ECO rounds (t11f, t11g) and
+the held-wire trial.
+
+t19 routes every signal net again in detail on the guides of the first
+route, with the changed nets on new guides and the clock nets (other than
+the changed leaf) on their old wires, so that the tree keeps its wires and
+latencies and the router is as free as in the route stage, where t14b's
+violations went from 24,746 to 0 in 13 iterations.

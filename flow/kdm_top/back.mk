@@ -164,11 +164,26 @@ ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 # outline and pins, so no wire changes: the port registers' clock, setup,
 # hold and slew, at the slow, typical and fast corners in one session.
 KDM_ECO_VT ?= 1
-TOP_ECO_VARS = KDM_ECO_VT
+
+# Between the two, the routed fix (eco_fix_find.tcl finds, one corner a
+# session, the clock pins within 1 ps of the 60 ps limit at TT and the
+# standard-cell pins within 10 ps of 320 ps at SS; eco_fix.tcl splits the
+# clock leaves and buffers the data nets, routes only the changed nets and
+# extracts), KDM_ECO_FIX=1 by default. With nothing found, no cell changes
+# and the threshold-voltage ECO reads the route stage's extraction. On
+# t14bw it found the 12 clock pins of clkbuf_leaf_181 (69.6 ps at TT in the
+# whole signoff run) and the scan link to u_selector.class_size[1][110]/SI
+# (0.3395 ns at SS), which the flavour swaps could not mend.
+KDM_ECO_FIX ?= 1
+TOP_ECO_VARS = KDM_ECO_VT KDM_ECO_FIX
+TOP_LIBS_SS = $(call top_platform_value,WC_NLDM_LIB_FILES) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_slow.lib
+TOP_LIBS_TT = $(call top_platform_value,TC_NLDM_LIB_FILES) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_typ.lib
+TOP_LIBS_FF = $(call top_platform_value,BC_NLDM_LIB_FILES) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_fast.lib
 
 $(BACK_KEYS)/eco.key: FORCE
 	@$(call back_key,$(TOP_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl \
 		$(KDM_ROOT)/flow/scripts/eco_fill.tcl $(TOP_DIR)/port_skew.tcl $(TOP_DIR)/eco_vt.tcl \
+		$(TOP_DIR)/eco_fix_find.tcl $(TOP_DIR)/eco_fix.tcl \
 		$(PRE_GLOBAL_ROUTE_TCL) $(SDC_FILE),$(TOP_ECO_VARS))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ROUTE_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
@@ -177,11 +192,28 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ROUTE_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	$(ECO_ORFS) KDM_ECO_SPEF=$(ROUTE_RESULTS)/6_final.spef RUN_SCRIPT=$(TOP_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	grep -E 'FLW-09' $(ECO_LOGS)/6_0_eco.log | tail -8
+	rm -f $(ECO_RESULTS)/6_0_eco_fix.tsv $(ECO_RESULTS)/eco_roundfix.spef
+	if [ "$(KDM_ECO_FIX)" = 1 ]; then \
+		for corner in TT SS; do \
+			KDM_FIX_CORNER=$$corner KDM_FIX_ODB=$(ECO_RESULTS)/6_0_eco.odb KDM_FIX_SPEF=$(ROUTE_RESULTS)/6_final.spef \
+			KDM_FIX_SDC=$(SDC_FILE) KDM_FIX_PLAN=$(ECO_RESULTS)/6_0_eco_fix_$$corner.tsv \
+			KDM_FIX_LIBS="$$( [ $$corner = TT ] && echo '$(TOP_LIBS_TT)' || echo '$(TOP_LIBS_SS)' )" \
+				openroad -exit -no_init -threads $(ORFS_CORES) $(TOP_DIR)/eco_fix_find.tcl \
+				> $(ECO_LOGS)/6_0_eco_fix_find_$$corner.log 2>&1 \
+				|| { tail -20 $(ECO_LOGS)/6_0_eco_fix_find_$$corner.log; exit 1; }; \
+			grep -E 'FLW-096' $(ECO_LOGS)/6_0_eco_fix_find_$$corner.log; \
+		done; \
+		cat $(ECO_RESULTS)/6_0_eco_fix_TT.tsv $(ECO_RESULTS)/6_0_eco_fix_SS.tsv > $(ECO_RESULTS)/6_0_eco_fix.tsv; \
+		if [ -s $(ECO_RESULTS)/6_0_eco_fix.tsv ]; then \
+			$(ECO_ORFS) KDM_FIX_PLAN=$(ECO_RESULTS)/6_0_eco_fix.tsv RUN_SCRIPT=$(TOP_DIR)/eco_fix.tcl \
+				RUN_LOG_NAME_STEM=6_0_eco_fix run > /dev/null; \
+			grep -E 'FLW-09(5[6-9]|8[2-8])' $(ECO_LOGS)/6_0_eco_fix.log; \
+		fi; \
+	fi
 	if [ "$(KDM_ECO_VT)" = 1 ]; then \
-		KDM_VT_ODB=$(ECO_RESULTS)/6_0_eco.odb KDM_VT_SPEF=$(ROUTE_RESULTS)/6_final.spef KDM_VT_SDC=$(SDC_FILE) \
-		KDM_VT_LIBS_SS="$(call top_platform_value,WC_NLDM_LIB_FILES) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_slow.lib" \
-		KDM_VT_LIBS_TT="$(call top_platform_value,TC_NLDM_LIB_FILES) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_typ.lib" \
-		KDM_VT_LIBS_FF="$(call top_platform_value,BC_NLDM_LIB_FILES) $(KDM_SRAM_LIBS) $(KDM_PART_VIEWS)/kdm_part_fast.lib" \
+		KDM_VT_ODB=$(ECO_RESULTS)/6_0_eco.odb KDM_VT_SDC=$(SDC_FILE) \
+		KDM_VT_SPEF=$$( [ -f $(ECO_RESULTS)/eco_roundfix.spef ] && echo $(ECO_RESULTS)/eco_roundfix.spef || echo $(ROUTE_RESULTS)/6_final.spef ) \
+		KDM_VT_LIBS_SS="$(TOP_LIBS_SS)" KDM_VT_LIBS_TT="$(TOP_LIBS_TT)" KDM_VT_LIBS_FF="$(TOP_LIBS_FF)" \
 			openroad -exit -no_init -threads $(ORFS_CORES) $(TOP_DIR)/eco_vt.tcl > $(ECO_LOGS)/6_0_eco_vt.log 2>&1 \
 			|| { tail -20 $(ECO_LOGS)/6_0_eco_vt.log; exit 1; }; \
 		grep -E 'FLW-099[5-7]' $(ECO_LOGS)/6_0_eco_vt.log; \
