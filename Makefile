@@ -118,7 +118,7 @@ top-gds: top-place
 
 # The manifest names the run of each level's layout.
 PART_RUN ?= e03
-TOP_RUN ?= t14bw
+TOP_RUN ?= t19
 
 views: top-gds
 	$(PART_BACK_MAKE) part-handoff

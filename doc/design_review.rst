@@ -292,8 +292,15 @@ it, the fix, and the run or check that covers it.
        failed after the ECO (runs, t14g routed). The route stage went back
        to t14b's settings; the whole signoff run of t14bw with --record
        passes slack (setup +23.8 ps at SS, hold +1.7 ps at FF) and keeps one
-       slew pin (0.3395 ns at SS). Slack closed (t14bw), one slew pin not
-       closed
+       slew pin (0.3395 ns at SS). A routed fix between the ECO and the
+       threshold-voltage ECO (flow/kdm_top/eco_fix_find.tcl, eco_fix.tcl)
+       buffers such nets on the routed block and routes every signal net
+       again in detail on its guides, the clock tree keeping its wires;
+       forms that routed only the changed nets (t16 to t18) did not route
+       clean (runs, Routed fix of the last slew misses). The whole signoff
+       run of t19 with --record says SIGNOFF PASS: setup +12.9 ps at SS,
+       hold +1.8 ps at FF, no slew pin (worst 0.3042 ns at SS). Closed
+       (t19)
    * - I-3
      - The top's grid reached each partition through M6 straps 11.68 um
        apart and was sized for 175 mW, where the partitions draw 445 mW.
@@ -379,12 +386,18 @@ it, the fix, and the run or check that covers it.
        100 ps. The threshold-voltage ECO (t11w) makes the late half's trunk
        faster and the early half's slower, and the whole signoff run of
        t11w reads 48.7, 48.7 and 52.1 ps at SS, TT and FF (57 allowed);
-       closed, and t14bw, the top of record now, 52.0 ps. Clock pin slew
-       stays open: 69.6 ps at TT on 12 pins of clkbuf_leaf_181 in t14bw
-       (t11w 75.8 ps on 2 pins); the leaf splits that clear it (t14c, t14g)
-       cost hold or port skew, since the tree's branch nets in the strip
-       are long and their routes vary with its congestion (runs, t14g
-       routed)
+       closed, and t14bw 52.0 ps. Clock pin slew was 69.6 ps at TT on 12
+       pins of clkbuf_leaf_181 in t14bw (t11w 75.8 ps on 2 pins); the leaf
+       splits that cleared it before routing (t14c, t14g) cost hold or port
+       skew, since the tree's branch nets in the strip are long and their
+       routes vary with its congestion (runs, t14g routed), and a split on
+       the routed block that fed the new buffer from the branch net (t16)
+       detoured that net (port skew 153.7 ps). t19 hangs a copy of the leaf
+       buffer on the leaf net at its 14 far sinks: its whole signoff run
+       reads port skew 50.4, 49.0 and 50.7 ps and clock pin slew 59.99 ps at
+       TT (60 allowed) on a sink of another leaf, clkbuf_leaf_158, which
+       the fix's 1 ps margin left alone. Closed (t19), with no margin left
+       on that pin
    * - I-11
      - The top's Liberty view gave scan_out[16] 23.0 ps less delay than flat
        timing at SS (t10): write_timing_model takes the driver's lumped
@@ -404,5 +417,13 @@ it, the fix, and the run or check that covers it.
        needs; a tree stage at 5 ps (h5) puts in 5,878 instead of 8,114 and
        would reach about 53.8%, but leaves +3.5 ps, less than the 4 to 6 ps
        that hold loses in flat timing (runs, Partition on the frozen
-       outline, utilization and the hold margin).
-     - make routed-floorplan-check: fails on e03; not closed
+       outline, utilization and the hold margin). The platform's list of
+       cells not to use bars the HB hold cells with every other name that
+       holds xp; KDM_PART_HOLD_CELLS=1 frees them in the back end. With
+       them at the 10 ps margin, the tree stage reads 53.5% and hold +9.8
+       ps (h6), and the routed, ECO'd partition p09 53.7%, with a whole
+       signoff run that passes (setup +12.4 ps at SS, hold +8.2 ps at FF;
+       not recorded). The top of record is built on e03's views, so p09
+       is not yet the partition of record (runs, Hold cells of less area).
+     - make routed-floorplan-check: fails on e03 (54.43%), passes on p09
+       (53.7%); not closed until the top is built on p09

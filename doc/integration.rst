@@ -109,42 +109,42 @@ budgets), and the chip's paths to and from the block must fit within them.
      - 515 ps of the core_clk period, from the mean clock arrival of the
        block's registers
      - BUFx2 driver
-     - +83.6 (in_data[57])
-     - +30.4 (in_data[65])
+     - +76.9 (in_data[57])
+     - +28.2 (in_data[65])
    * - stream out
      - 460 ps
      - 5 fF
-     - +354.7 (in_ready)
-     - +36.3 (out_data[81])
+     - +347.0 (in_ready)
+     - +31.6 (out_data[17])
    * - register in
      - 2.5 ns of the reg_clk period
      - BUFx2 driver
-     - +2,100.2
-     - +18.7
+     - +2,101.2
+     - +18.6
    * - register out
      - 2.5 ns
      - 10 fF
-     - +2,133.8
-     - +57.8
+     - +2,134.1
+     - +57.6
    * - scan in
      - shift budgets of the plan
      - BUFx2 driver
-     - +120.6 (scan_in[8])
-     - +9.4 (scan_in[16])
+     - +110.4 (scan_in[0])
+     - +10.1 (scan_in[16])
    * - scan out
      - shift budgets of the plan
      - 10 fF
-     - +50.1 (scan_out[3])
-     - +138.7
+     - +70.5 (scan_out[3])
+     - +138.6
 
-The slacks are those of the top's whole signoff run on t14bw in mission
-mode (``python3 scripts/port_slack.py build/signoff/kdm_top``), which is
-not a signed-off layout: one slew pin and the clock pin slew on 12 pins are
-open, while every port group meets setup and hold and the port registers
-lie within 57 ps of the mean clock arrival at every corner (51.7, 52.0 and
-51.4 ps at SS, TT and FF). The mean insertion delay of core_clk from the
-pin to the block's registers is 605.2 ps at SS, 458.1 ps at TT and 375.1 ps
-at FF in that run; the chip's tree must see
+The slacks are those of the top's whole signoff run on t19 in mission
+mode (``python3 scripts/port_slack.py build/signoff/kdm_top``), which says
+SIGNOFF PASS: every port group meets setup and hold and the port registers
+lie within 57 ps of the mean clock arrival at every corner (50.4, 49.0 and
+50.7 ps at SS, TT and FF). The resets are timed by their maximum delays
+alone (core_rst_n +1,102.8 ps at SS). The mean insertion delay of core_clk
+from the pin to the block's registers is 612.5 ps at SS, 461.3 ps at TT and
+376.2 ps at FF in that run; the chip's tree must see
 the block's clock pin as a sink with that latency.
 
 
@@ -190,9 +190,9 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9: M8
 straps of 1.6 um with each rail every 5.4 um, and M9 straps of 3.2 um with
 each rail every 40 um, the columns centred on the die. The chip must provide
 nothing below M9 over the block. The partitions inside take power on M5. The
-block draws 457.1 mW at TT (signoff power of t14bw), of which each partition
+block draws 457.1 mW at TT (signoff power of t19), of which each partition
 55.6 mW (e03). The static drop is VDD 1.466% and VSS 1.514% at the top
-(t14bw) and VDD 0.372% and VSS 0.396% inside a partition (e03).
+(t19) and VDD 0.372% and VSS 0.396% inside a partition (e03).
 
 The block's static IR-drop budget (plan, section Power) assumes this feed
 model, which the chip must provide:
@@ -207,7 +207,7 @@ Known risks and how the layout meets them
 =========================================
 
 The requirements name three risks (section Known risks). Figures are from
-t14bw with e03 unless named.
+t19 with e03 unless named.
 
 * All 256 data pins enter on the south edge and serve eight partitions, the
   farthest across the whole array, with the top on M6 and M7 over them.
@@ -215,18 +215,19 @@ t14bw with e03 unless named.
   check, out_data[122] farthest). The two legs that carry the record to
   the partitions run in the strip and in a band of M6 along the
   partitions' south edge that the grid keeps free of straps (runs, Top
-  track budget and the M6 band). In the final route the top uses
-  103,651 um of M6 and 6,094 um of M7 among 491,334 um of wire, and the
+  track budget and the M6 band). In t14bw's final route the top used
+  103,651 um of M6 and 6,094 um of M7 among 491,334 um of wire (t19, whose
+  signal nets were routed again on the same guides: 489,434 um), and the
   detailed route ends with no violation, but the strip's global route
   still overflows by 652 in its layer totals after ten rounds (t14b), which
   the detailed router takes up: the margin is used up in the strip's
-  middle, and the two open items of the top (one slew pin, the clock pin
-  slew of one leaf) sit there. The stream-in group meets setup by 83.6 ps
-  at SS.
+  middle, where the last slew misses sat and where t19's clock pin slew
+  reads 59.99 ps against 60 at TT. The stream-in group meets setup by
+  76.9 ps at SS.
 * The selector's 63-way compare fans out to every partition: its record of
   183 bits reaches all eight through the legs' register stages. The
   tightest path into a partition in flat timing is into partition 0's
-  record registers, +23.2 ps at SS (make flat-timing, func).
+  record registers, +12.3 ps at SS (make flat-timing, func).
 * The lane recurrence and the staging read with its bank mux are inside
   the partition, which is signed off: the staging read's three stages meet
   setup by +694.7, +642.3 and +498.4 ps at SS (technology-change record).
@@ -234,9 +235,12 @@ t14bw with e03 unless named.
 Status
 ======
 
-kdm_part is signed off (e03). kdm_top is not: in its whole signoff run on
-t14bw, 27 checks pass, among them slack (setup +23.8 ps at SS, hold +1.7 ps
-at FF), drc, lvs and equiv, and two stay open: electrical (one pin over the
-0.32 ns slew limit, 0.3395 ns at SS on a scan link in the strip) and clocks
-(clock pin slew 69.6 ps at TT on 12 pins of one leaf, 60 allowed; the port
-skew passes). The README lists them with what limits them.
+kdm_part (e03) and kdm_top (t19) are signed off: the whole signoff run of
+each says SIGNOFF PASS (kdm_top: 29 checks, setup +12.9 ps at SS, hold
++1.8 ps at FF, port skew within 57 ps, no slew pin; the clock pin slew of
+one sink reads 59.99 ps at TT against 60). The release is not made: the
+partition of record misses the 54% utilization of its routed floorplan
+check (54.43%), and a partition that meets it (p09) is built but not yet
+under the top. Taking p09 changes the partition's views (its timing and
+hold, not its pins or outline), and the top is then built and signed off
+again on them. The README lists what is open.

@@ -184,18 +184,18 @@ four-state runs.
 
 The shift simulation passes on every chain of the final partition (e03,
 ``make scan-shift-part``): 16 chains, 15 of 565 flops and one of 566, 9,041
-flops, 822 shift cycles in Icarus. On the top of t14bw with eight copies
+flops, 822 shift cycles in Icarus. On the top of t19 with eight copies
 of e03 (``make scan-shift-top``, Verilator) every chain passes, as it did
-on t11w: 17 chains with 75,848 flops, chains 0 to 15 of 4,735 to 4,744
+on t14bw and t11w: 17 chains with 75,848 flops, chains 0 to 15 of 4,735 to 4,744
 flops (565 or 566 in each partition and 215 or 216 in the strip) and the
 reg_clk chain of 72, in 5,000 shift cycles.
 
 The simulation shows that the chains are connected, in order, with the
 expected inversion, and that the clock gates open in shift. It does not show
-that shift meets timing. In the flat timing of t14bw with e03
+that shift meets timing. In the flat timing of t19 with e03
 (``make flat-timing``), shift setup and hold pass at SS and FF (hold
-+1.7 ps at FF, setup +765.6 ps at SS), as does mission mode (setup +10.0
-ps at SS, hold +1.7 ps at FF); on t11r, before the threshold-voltage ECO,
++1.8 ps at FF, setup +771.2 ps at SS), as does mission mode (setup +10.0
+ps at SS, hold +1.8 ps at FF); on t11r, before the threshold-voltage ECO,
 hold missed by 7.7 ps at FF on 8 scan links of the west configuration leg.
 
 

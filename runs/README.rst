@@ -303,7 +303,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t14b
      - kdm_top
-     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial and whole signoff runs, the last with --record (top of record; 27 checks pass; electrical 1 pin and clocks 12 pins open)
+     - t11's tree, repair on the first global route to 50%/30% slew and capacitance margins, routed; threshold-voltage ECO (t14bw, 103 swaps); partial and whole signoff runs, the last with --record (top of record until t19; 27 checks pass; electrical 1 pin and clocks 12 pins open)
      - +23.8 (signoff, SS)
      - 0.0
      - +1.7 (signoff, FF)
@@ -400,6 +400,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 5,280 HB4xp67 hold buffers at the tree
      - n/a
      - 53.5% after the tree (p08 54.05%); partition_frozen_outline.rst
+   * - p09
+     - kdm_part
+     - h6's tree stage routed, ECO (every net routed again), views and GDS; whole signoff run (not recorded)
+     - +12.4 (signoff, SS); SIGNOFF PASS
+     - 0
+     - +8.2 (signoff, FF)
+     - n/a
+     - 0
+     - 88,121 (synth)
+     - 12,863
+     - 53.70% (signoff); 53.7% by the routed floorplan check
    * - t16
      - kdm_top
      - routed fix on t14b's route: three clock leaves split from their parent nets, two nets buffered, neighbours' nets routed again; stopped after the threshold-voltage ECO
@@ -433,6 +444,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t19
+     - kdm_top
+     - routed fix on t14b's route (leaf buffer on the leaf net, two BUFx6f; every signal net routed again on its guides, clock nets kept), then the threshold-voltage ECO (106 swaps); whole signoff run with --record: SIGNOFF PASS (top of record)
+     - +12.9 (signoff, SS)
+     - 0
+     - +1.8 (signoff, FF); port skew 50.7 ps
+     - n/a (incremental)
+     - 0 (router's own count); signoff drc and routing pass
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -461,9 +483,11 @@ Records:
   analysis of t02: the track budget of the strip, the static drop from feed
   point to partition pin, and the partition views against flat timing.
 * partition_frozen_outline.rst covers p08, e02, e03 and the partition's
-  utilization with the tree-stage trial h5, and
+  utilization with the tree-stage trials h5 and h6 and the partition p09
+  with hold cells, and
   top_frozen_outline.rst the top's trials t04 to t09, t10, g50, t10e1,
   t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial, the route
-  stages t14a to t14i and the tree trials t15a and t15b.
+  stages t14a to t14i, the tree trials t15a and t15b and the routed fix
+  t16 to t19 (t19 the top of record).
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

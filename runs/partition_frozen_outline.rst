@@ -269,6 +269,60 @@ partition's third attempt at 54% is p09: h6's tree stage routed, repaired
 and mended by the ECO as e03 was, with ``KDM_PART_HOLD_CELLS=1``.
 
 
+p09: h6's tree stage routed, with the ECO
+-----------------------------------------
+
+p09 continued from h6's tree stage (its 4_cts.odb copied, since h6 ran
+with the same list of cells on make's command line) through the global
+route's repair, detailed routing, the final report and the ECO, with
+``KDM_PART_HOLD_CELLS=1`` at 8 threads (``make -f flow/kdm_part_back.mk
+BACK_WORK=build/kdm_part_p09 ECO_WORK=build/kdm_part_p09e
+KDM_PART_HOLD_CELLS=1``, then the views and the GDS in p09e). The global
+route's repair added 205 hold buffers (53.6% after it); detailed routing
+ended at 0 violations; the ECO changed 379 cells, routed every net again
+(21,878 violations to 0 in 7 iterations) and left no slew or capacitance
+over. The final database holds 5,604 HB4xp67 (571.9 um2) and one HB1xp67
+where e03 held 9,021 BUFx2 (670.4 um2).
+
+A whole signoff run on p09 (``signoff run signoff/kdm_part.toml --out
+build/signoff/kdm_part.p09 -j 4``, with build/kdm_part_eco linked to p09e
+for the run; not recorded) said SIGNOFF PASS, 29 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e03 (record)
+     - p09
+   * - setup, SS
+     - +3.3 ps
+     - +12.4 ps
+   * - hold, FF
+     - +9.3 ps
+     - +8.2 ps
+   * - utilization (signoff)
+     - 54.43%
+     - 53.70%
+   * - cell area
+     - 13,059.5 um2
+     - 12,863.2 um2
+   * - placed cells
+     - 99,445
+     - 95,939
+   * - static drop
+     - 0.396%
+     - 0.396%
+   * - power at TT
+     - 55.6 mW
+     - 55.1 mW
+
+The routed floorplan check reads 53.7% on p09's 6_final.odb (PASS, bound
+54%; 39 passed, 0 failed). p09's hold at FF (+8.2 ps) keeps more than the 4
+to 6 ps that flat timing takes. The top of record is built and timed on
+e03's views, so p09 is not the partition of record yet: taking it means
+building the top again on its views, which was not done here.
+
+
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================
 

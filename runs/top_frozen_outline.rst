@@ -857,7 +857,7 @@ half-way from the driver.
 t16, the first form, fed each new leaf buffer from the leaf's parent net
 and, like the ECO rounds, routed again the signal nets of every cell within
 0.3 um of a new one. With a margin of 3 ps it split three leaves
-(clkbuf_leaf_181, and 44 and 158, whose worst pins read 58.2 ps) and
+(clkbuf_leaf_181, and 44 and 158, whose worst pins read 58.2 and 57.5 ps) and
 buffered two nets (the scan link, and a flop output to six pins that the
 flavour swaps later mend on their own). The router stopped twice on
 scan-enable pins without access (DRT-1231), which routed 121 and then 308
@@ -897,3 +897,38 @@ route, with the changed nets on new guides and the clock nets (other than
 the changed leaf) on their old wires, so that the tree keeps its wires and
 latencies and the router is as free as in the route stage, where t14b's
 violations went from 24,746 to 0 in 13 iterations.
+t19 (``make -f flow/kdm_top/back.mk`` with ROUTE_WORK=build/kdm_top_t14b and
+ECO_WORK=build/kdm_top_t19, 8 threads, beside the partition's p09) found
+the same leaf and scan link at TT and SS and, on the block before the
+flavour swaps, a flop output to six pins within 10 ps of the limit
+(u_selector.class_size[1][373]/QN), so it added three cells: the leaf
+buffer clkbuf_leaf_181_core_clk_regs_eco (BUFx12) at x = 234.7 um on the
+leaf net with the 14 east sinks, and two BUFx6f, at 227.3 um (the flop's
+six loads) and 336.7 um (the scan link). The router started from 25,518
+violations and reached 0 in 17 iterations (71 minutes, peak 11.9 GB), and
+the extraction read no slew or capacitance over at the flow's corners.
+The threshold-voltage ECO then started from port skew 95.8 ps (t14bw's
+started from 75.0 ps: the east sinks now come one buffer later) and ended
+after 106 swaps at port skew 50.7 ps, setup +12.9 ps at SS, hold +1.8 ps
+at FF and no pin over the slew limit (t14bw: 52.0 ps, +23.8 ps, +1.7 ps,
+one pin). On the final database with its own extraction, the finding
+script with no margin (KDM_FIX_CLOCK_MARGIN=0, KDM_FIX_DATA_MARGIN=0)
+plans no edit at TT or SS.
+
+The whole signoff run of t19 with ``--record`` (76 minutes, drc 4,102 s;
+``runs/excerpts/kdm_top_t19_record_run.txt``) says SIGNOFF PASS, 29 checks
+passed: setup +12.9 ps at SS (u_record_leg.west_rec_valid[0] to partition
+0's rec_valid), hold +1.8 ps at FF, no pin over the slew limit (worst
+0.3042 ns at SS), port skew 50.4, 49.0 and 50.7 ps at SS, TT and FF, and
+clock pin slew 59.99 ps at TT on u_selector.class_size[0][317], a sink of
+clkbuf_leaf_158, which t14bw read at 57.5 ps and the 1 ps margin of the
+finding script left alone: routing every signal net again moved its
+neighbours' coupling. It passes with 0.01 ps to spare. IR VDD 1.466% and
+VSS 1.514%, 457.1 mW at TT, 3,504.4 um2 of cells. The own checks on t19
+(``runs/excerpts/kdm_top_t19_own_checks.txt``) pass except the partition
+of record's utilization: flat timing in func and shift at SS and FF
+(setup +10.0 ps at SS, hold +1.8 ps at FF), the top's views within 5.4 ps
+of flat timing, e03's within 1.4 ps, IR sum VDD 1.838% and VSS 1.910%,
+SLVT share 6.62%, the withdrawn macro in none of 15 files, the shift of all
+17 chains, and the top's 58 floorplan items. t19 is the top of record
+(build/kdm_top_eco linked to it, ``TOP_RUN=t19``).

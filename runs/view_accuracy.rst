@@ -606,3 +606,13 @@ again, one corner a session (excerpts/kdm_top_t14bw_own_checks.txt): e03's
 views agree with partition 0 flat within 1.0 ps at SS and 1.1 ps at FF,
 and t14bw's views with the flat top within 5.4 ps at SS (register in) and
 5.2 ps at FF (register in).
+
+On t19
+======
+
+The top of record moved to t19 (the routed fix and the threshold-voltage
+ECO on t14b's route), and both checks ran on it with its views written
+again, one corner a session (excerpts/kdm_top_t19_own_checks.txt): e03's
+views agree with partition 0 flat within 1.4 ps at SS (cfg out) and 1.1 ps
+at FF (rec in), and t19's views with the flat top within 5.4 ps at SS
+(register in) and 5.0 ps at FF (register in).

@@ -8,86 +8,85 @@ block's leading 16 bits, and decodes 64 blocks side by side, so that it emits
 level (kdm_top) with eight copies of one hardened partition (kdm_part), on
 the memory release that withdraws the 256x64 SRAM macro.
 
-![kdm_top after routing, run t14bw](doc/img/kdm_top_route.png)
+![kdm_top after routing, run t19](doc/img/kdm_top_route.png)
 
-kdm_top after routing and its threshold-voltage ECO (t14bw, M3 to M7 and cell
-outlines drawn): eight routed partitions in one row over the strip of top
-logic, on the frozen outline. The routed partition (e03) is in
+kdm_top after routing, its routed fix and its threshold-voltage ECO (t19, M3
+to M7 and cell outlines drawn): eight routed partitions in one row over the
+strip of top logic, on the frozen outline. The routed partition (e03) is in
 `doc/img/kdm_part_route.png`; both pictures are drawn from the GDS by
 `flow/scripts/gds_picture.py`.
 
-**Status: kdm_part signed off; kdm_top not signed off.** The partition on
-the frozen outline (p08 with ECO e03) passes its whole `signoff` run and the
-release bars (SIGNOFF PASS, 29 checks): setup +3.3 ps at SS, hold +9.3 ps at
-FF, clean routing, DRC and LVS. The top of record is t14bw: its route stage
-repairs the block on its first global route to 50% and 30% margins on the
-slew and capacitance limits and routes it again with the same ten congestion
-rounds (t14b), and a threshold-voltage ECO then swaps cells for their twins
-of another flavour, which have the same outline and pins, so that no wire
-moves. Its whole signoff run with `--record` (`runs/excerpts/kdm_top_t14bw_record_run.txt`) passes 27 checks,
-slack among them (setup +23.8 ps at SS, hold +1.7 ps at FF), with the port
-skew within its 57 ps (52.0 ps), and leaves two open: one pin over the slew
-limit (0.3395 ns against 0.32 ns at SS, on a scan link driven over some 160
-um of the strip) and 12 register clock pins of one leaf at 69.6 ps at TT (60
-allowed). The previous top of record, t11w, had 77 slew pins and 2 clock
-pins over.
+**Status: kdm_part and kdm_top signed off (SIGNOFF PASS each); not yet
+released.** The partition on the frozen outline (p08 with ECO e03) passes
+its whole `signoff` run and the release bars (29 checks): setup +3.3 ps at
+SS, hold +9.3 ps at FF, clean routing, DRC and LVS. The top of record is
+t19, built on e03's views: the route stage t14b (repair on the first global
+route to 50% and 30% margins on the slew and capacitance limits, second
+global route with ten congestion rounds), then a routed fix of the last slew
+misses (`flow/kdm_top/eco_fix_find.tcl`, `flow/kdm_top/eco_fix.tcl`: a
+copy of a slow clock leaf's driver at its far sinks and two BUFx6f, with
+every signal net routed again in detail on its guides while the clock tree
+keeps its wires), then the threshold-voltage ECO, which swaps cells for
+their twins of another flavour. Its whole signoff run with `--record`
+(`runs/excerpts/kdm_top_t19_record_run.txt`) says SIGNOFF PASS, 29 checks
+passed: setup +12.9 ps at SS, hold +1.8 ps at FF, port skew 50.4, 49.0 and
+50.7 ps at SS, TT and FF (57 allowed), no pin over the slew limit (worst
+0.3042 ns at SS), clock pin slew 59.99 ps at TT against 60. That last
+figure is 0.01 ps inside its limit, on a leaf (clkbuf_leaf_158) that the fix
+left alone because its worst pin read 57.5 ps on t14bw; it is listed below.
 
-Both open items sit on long nets in the strip's congested middle, and the
-trials that cleared them cost something else (`runs/top_frozen_outline.rst`):
-splitting the slowest clock leaves passed the clock check but moved the
-clock under repaired scan links (t14c, FF hold -21.6 ps), and splitting them
-before the repair with wires bounded to 100 um (t14g) left no slew pin but
-lengthened one of the tree's branch nets in the middle from 149 to 301 um of
-wire, so that port skew (73.6 ps) and FF hold (-31.0 ps) failed after the
-ECO. The tree's level-4 branch nets, each driving 9 to 21 leaves over about
-110 um of the strip, are the weak point; two tree settings tried on the
-first global route did not shorten them (t15a, t15b). The route stage is
-back on t14b's settings, with which the committed scripts rebuild t14bw
-byte for byte: in t14b2 the repaired block, the routed block, the
-database after the threshold-voltage ECO (the same 103 swaps) and the
-final database, DEF and netlist came out equal to t14b's and t14bw's (md5;
-the SPEF files differ only in their date line; `runs/top_frozen_outline.rst`).
+Three items keep the release open. The partition of record misses the 54%
+routed utilization of its floorplan check (54.43%); a partition that meets
+it, p09 (hold cells HB4xp67 in place of BUFx2, 53.7%, a whole signoff run
+that passes), is built, but the top has not yet been built on its views.
+The top's global route still ends with overflow before detailed routing,
+which the detailed router takes up. And `make signoff` has not been run
+from a clean checkout end to end (about 8.5 hours, more than one working
+session).
 
 ## Targets and measured results
 
 Figures come from the runs named, recorded in `runs/`. p08 and e03 were
 built with the scripts of commit 479e38d (views written again at 330e8db).
 The top's t11 (placement of t10, tree) was built with the scripts of
-b5dd426; t14b (route stage) with those of 37f6489 and t14bw (the
-threshold-voltage ECO on t14b) with the ECO scripts of f33c9e8, unchanged
-since; the scripts of 112ca02 rebuild t14b's repaired and routed block and
-t14bw's ECO database byte for byte (run t14b2). The top's
-figures were taken on the files of 112ca02: the whole signoff run of t14bw
-with `--record` and the own checks on it. t11w (scripts of f33c9e8), t10e1
-(80852e9) and g50 (a trial from the command line) are kept in the records;
-e01 and t02 are the first pass's (scripts of da094f1, figures of 6307aac).
+b5dd426 and t14b (route stage) with those of 37f6489; the scripts of
+112ca02 rebuild t14b's repaired and routed block byte for byte (run t14b2).
+t19 (the routed fix and the threshold-voltage ECO on t14b) was built with
+the ECO scripts of 4a5db9c, unchanged since. The top's figures were taken
+on the files of 4a5db9c with `TOP_RUN=t19` (this README's commit): the
+whole signoff run of t19 with `--record` and the own checks on it
+(`runs/excerpts/kdm_top_t19_own_checks.txt`). p09 (the partition with
+hold cells) was built with the scripts of 4a5db9c and is not the partition
+of record. t14bw, t11w, t10e1 and g50 are kept in the records; e01 and t02
+are the first pass's (scripts of da094f1, figures of 6307aac).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 amplitudes per cycle (goal >= 63.9) | 64.00 | bench +test=workload (signoff e03) |
 | Input rate | about 107 bits per cycle (goal >= 106.5) | 106.67 | bench +test=workload (signoff e03) |
 | Staging read to lane input register | within 3 cycles | exactly 3, asserted in every bench run; stages +694.7, +642.3, +498.4 ps at SS | RTL assertion, part-rebank on e03 (`doc/technology_change.rst`) |
-| Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels (15 files) | `make withdrawn-check-final` (e03, t14bw) |
+| Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels (15 files) | `make withdrawn-check-final` (e03, t19) |
 | kdm_part sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | signoff e03 (`runs/excerpts/kdm_part_e03_signoff.txt`, `kdm_part_e03_release.txt`) |
+| kdm_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | signoff of t19 (`runs/excerpts/kdm_top_t19_record_run.txt`) |
 | Setup at SS, 875 MHz, kdm_part | no violation | +3.3 ps | signoff e03 |
 | Hold at SS and FF, kdm_part | no violation | +9.3 ps | signoff e03 |
 | Static IR drop, kdm_part | at most 0.5% per rail | VDD 0.372%, VSS 0.396% | signoff e03 |
 | Partition size | about 83,000 cells (166,000 locked ceiling) | 82,349 without buffers and ties, 88,121 synthesized | signoff e03 |
 | Partition utilization | 54% routed | 54.4% of the core after the ECO (54% in p08's final report) | routed floorplan check of e03 |
 | Partition routing, DRC, LVS | clean | clean; the router's own report keeps one M4 short inside a staging macro's obstruction, which signoff does not see | signoff e03 |
-| Setup and hold, kdm_top | no violation | setup +23.8 ps at SS, hold +1.7 ps at FF (slack passes); t11w +8.3 ps and +3.0 ps | signoff of t14bw (`runs/excerpts/kdm_top_t14bw_record_run.txt`) |
-| Slew and capacitance, kdm_top | none over | 1 pin over at each corner: 0.3395 ns at SS, 0.3336 ns at TT, 0.3313 ns at FF against 0.32 ns; no capacitance; t11w 77 pins at SS | signoff of t14bw |
-| Port skew, kdm_top | at most 57 ps | 51.7 ps at SS, 52.0 ps at TT, 51.4 ps at FF; clock pin slew 69.6 ps at TT on 12 pins of one leaf (at most 60); t11w 75.8 ps on 2 pins | signoff of t14bw |
+| Setup and hold, kdm_top | no violation | setup +12.9 ps at SS, hold +1.8 ps at FF; t14bw +23.8 ps and +1.7 ps | signoff of t19 (`runs/excerpts/kdm_top_t19_record_run.txt`) |
+| Slew and capacitance, kdm_top | none over | none over at SS, TT and FF (worst 0.3042 ns at SS against 0.32 ns); no capacitance; t14bw 1 pin (0.3395 ns) | signoff of t19 |
+| Port skew, kdm_top | at most 57 ps | 50.4 ps at SS, 49.0 ps at TT, 50.7 ps at FF; clock pin slew 59.99 ps at TT (at most 60; 0.01 ps inside); t14bw 69.6 ps on 12 pins | signoff of t19 |
 | Global route of the top | no overflow before detailed routing | 652 in the layer totals after 10 rounds (t14b's second global route); 0 after 34 rounds on t10's tree (g50), but with the clock wires detoured (setup -619 ps on that route) | `runs/top_frozen_outline.rst` |
-| Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff of t14bw |
-| IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | `make ir-sum` on e03 and t14bw |
-| Top size | about 13,000 cells planned (26,000 locked) | 17,340 at synthesis | signoff of t14bw |
+| Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff of t19 |
+| IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | `make ir-sum` on e03 and t19 |
+| Top size | about 13,000 cells planned (26,000 locked) | 17,340 at synthesis | signoff of t19 |
 | Die area | kdm_part at most 27,516 um2, kdm_top at most 251,585 um2 | 27,516 um2 and 251,585 um2 | p08, t10 |
-| Partition views against flat timing | within about 10 ps | every port group within 1.1 ps at SS and FF | `make view-check` on t14bw with e03's views (`runs/excerpts/kdm_top_t14bw_own_checks.txt`) |
-| Top views against flat timing | within about 10 ps per port group | every group within 5.4 ps at SS and 5.2 ps at FF | `make top-view-check` on t14bw (same excerpt) |
-| Flat timing across both levels | no violation | passes in func and shift at SS and FF: setup +10.0 ps at SS, hold +1.7 ps at FF | `make flat-timing` on t14bw with e03 (same excerpt) |
-| SLVT share | at most 28% of cells | kdm_top own 6.62%, both levels 1.26% | `make vt-share` (e03, t14bw) |
-| Routed utilization and channels | partition 54%, channels at most 12 um | partition 54.43% (fails the check's 54%; design review I-12); top passes its 58 items | `make routed-floorplan-check` (e03, t14bw) |
+| Partition views against flat timing | within about 10 ps | every port group within 1.4 ps at SS and 1.1 ps at FF | `make view-check` on t19 with e03's views (`runs/excerpts/kdm_top_t19_own_checks.txt`) |
+| Top views against flat timing | within about 10 ps per port group | every group within 5.4 ps at SS and 5.0 ps at FF | `make top-view-check` on t19 (same excerpt) |
+| Flat timing across both levels | no violation | passes in func and shift at SS and FF: setup +10.0 ps at SS, hold +1.8 ps at FF | `make flat-timing` on t19 with e03 (same excerpt) |
+| SLVT share | at most 28% of cells | kdm_top own 6.62%, both levels 1.26% | `make vt-share` (e03, t19) |
+| Routed utilization and channels | partition 54%, channels at most 12 um | partition 54.43% (e03, fails the check's 54%; design review I-12), 53.7% on p09 (passes, not the partition of record); top passes its 58 items | `make routed-floorplan-check` (e03, t19; p09 alone) |
 | Two-cycle class-size writes | proved | proved by k-induction; fails on a mutated block | `make mcp-proof`, `make mcp-proof-negative` |
 | Stuck-at fault coverage of kdm_part under full scan (own estimate) | reported | 99.43% fault coverage, 100.00% test coverage | `make fault-coverage` on e03 (`runs/fault_coverage.rst`) |
 
@@ -124,56 +123,52 @@ Closed:
   configuration block (`make mcp-proof`, design review I-8).
 - Timing views: both levels' Liberty tables are measured with the load on
   each output port, one corner a session, and the top's views agree with
-  flat timing within 5.4 ps on every port group (t14bw). The withdrawn macro
+  flat timing within 5.4 ps on every port group (t19). The withdrawn macro
   is in no netlist, view or GDS of either level.
-- The top's static drop with the new grid (VDD 1.466%, VSS 1.514%, t14bw), and the sum with
-  the partition's (VDD 1.838%, VSS 1.910%).
-- The top's timing and port skew: in the whole signoff run of t14bw (the
-  threshold-voltage ECO, `flow/kdm_top/eco_vt.tcl`, on the route stage
-  t14b) slack passes (setup +23.8 ps at SS, hold +1.7 ps at FF) and the
-  port registers lie within 57 ps of the mean arrival at every corner;
-  flat timing across both levels passes in func and shift at SS and FF
-  (`make flat-timing`).
-- The top's whole signoff run on t14bw passes 27 checks, among them slack,
-  equiv, rtl, lvs, drc, routing, gatesim, bench, coverage, mutants, ir and
-  power (457.1 mW at TT), and the own checks on t14bw pass: flat timing,
-  scan shift of the 17 chains (75,848 flops), SLVT share (6.62%), withdrawn
-  macro (15 files), IR sum, and both view checks.
+- The top's static drop with the new grid (VDD 1.466%, VSS 1.514%, t19),
+  and the sum with the partition's (VDD 1.838%, VSS 1.910%).
+- kdm_top signed off: the whole signoff run of t19 with `--record` (which
+  wrote the top's rows of `runs/signoff.csv`) says SIGNOFF PASS, 29 checks,
+  among them slack (setup +12.9 ps at SS, hold +1.8 ps at FF), electrical
+  (no slew or capacitance over), clocks (port skew within 57 ps at every
+  corner, no clock pin over 60 ps at TT), equiv, rtl, lvs, drc, routing,
+  gatesim, bench, coverage, mutants, ir and power (457.1 mW at TT). The own
+  checks on t19 pass: flat timing in func and shift at SS and FF, scan
+  shift of the 17 chains (75,848 flops), SLVT share (6.62%), withdrawn
+  macro (15 files), IR sum, both view checks and the top's 58 floorplan
+  items. The last two open items of t14bw (one slew pin, 12 clock pins of
+  one leaf) were mended by the routed fix on the routed block (`runs/top_frozen_outline.rst`,
+  section Routed fix of the last slew misses); its first three forms (t16
+  to t18), which routed only the changed nets, did not route clean.
 
-Open (`signoff/pending`, and `runs/`):
+Open (`runs/`, `doc/design_review.rst`):
 
-- kdm_top is not signed off. Its whole signoff run on t14bw (`signoff run
-  signoff/kdm_top.toml --record`, which wrote the top's rows of
-  `runs/signoff.csv`; `runs/excerpts/kdm_top_t14bw_record_run.txt`) leaves
-  two checks open. Electrical: one pin over the 0.32 ns slew limit,
-  u_selector.class_size[1][110] SI at 0.3395 ns at SS, a scan link driven
-  by a BUFx16f over some 160 um of the strip; none over capacitance.
-  Clocks: 12 register clock pins at 69.6 ps at TT (60 allowed), all on
-  clkbuf_leaf_181, a leaf of 27 registers. Attempts, each recorded in
-  `runs/top_frozen_outline.rst`: an ECO that routed the whole top again
-  (t10e1: 460 slews), ECO rounds that rerouted only the changed nets (t11f,
-  t11g: up to 252 slews), the threshold-voltage ECO (t11w: 162 to 77), a
-  reroute of three long nets with every other wire held (did not
-  converge), the repair on the first global route to 50%/30% margins
-  (t14b: one slew pin), splitting the slowest clock leaves after the
-  repair (t14c: clocks pass, FF hold -21.6 ps) and before it with wires
-  bounded to 100 um (t14g: no slew pin, port skew 73.6 ps and FF hold
-  -31.0 ps after the ECO), and two tree settings (t15a, t15b) judged on
-  the first global route. What limits them is the clock tree's level-4
-  branch nets in the strip, each 110 um or more long, whose routes move
-  with the strip's congestion; a tree with more levels along the strip is
-  the next step and has not been built.
+- The partition of record (e03) fills 54.43% of its core after routing
+  against the 54% that the routed floorplan check holds it to; the check
+  fails (design review I-12). Its 9,021 hold buffers (BUFx2, 670 um2) come
+  from the 10 ps hold margin that flat timing needs. A tree stage at 5 ps
+  (h5) would fit but leave +3.5 ps of hold; freeing the HB hold cells,
+  which the platform's list bars with every other xp cell
+  (`KDM_PART_HOLD_CELLS=1` in `flow/kdm_part_back.mk`, default 0), gives
+  p09: 5,604 HB4xp67, 53.7% by the check, and a whole signoff run that
+  passes (setup +12.4 ps at SS, hold +8.2 ps at FF; not recorded). Taking
+  p09 means building the top again on its views, which has not been done.
+- The clock pin slew of the top reads 59.99 ps at TT against 60 on
+  u_selector.class_size[0][317] (clkbuf_leaf_158), 0.01 ps inside the
+  limit. The routed fix looks for pins within 1 ps of the limit on the
+  route stage's own extraction, where that leaf read less; after every
+  signal net was routed again its neighbours' coupling moved it up. It
+  passes, with no margin.
 - The global route of the top ends with an overflow of 652 in the layer
   totals after ten rounds (t14b); with 50 rounds it reaches none (g50) but
   detours the clock wires (setup -619 ps on that route), so the
-  requirement of no overflow before detailed routing is not met on the
-  final top (design review I-1).
-- The partition's routed utilization is 54.43% against the 54% that the
-  routed floorplan check holds it to (e03); the check fails (design review
-  I-12). The 9,021 hold buffers (670 um2, 2.48% of the core) come from the
-  10 ps hold margin that flat timing needs; a tree stage at 5 ps (h5) would
-  bring the partition to about 53.8% but leave +3.5 ps of hold, less than
-  flat timing loses, so the margin stays and the target is missed by 0.43%.
+  requirement of no overflow before detailed routing is not met; the
+  detailed router takes the overflow up (0 violations) (design review I-1).
+- `make signoff` from a clean checkout has not been run end to end on this
+  state; t14b2 rebuilt the top's route stage byte for byte and an earlier
+  clean rebuild of the partition matched its placement and tree, but the
+  chain as a whole (about 8.5 hours) was not run. Release 1.0 has not been
+  made.
 - The detailed router's report of e03 keeps one M4 short inside staging
   macro g_pair[0].u_left's obstruction, which signoff does not see (design
   review I-9).
