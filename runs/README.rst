@@ -455,6 +455,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t20
+     - kdm_top
+     - top back end on p09's views from t14b's placement: tree, first global route and repair, second global route (detailed routing started, not finished here)
+     - +7.6 (after repair, estimate, SS)
+     - n/a
+     - +10.0 (after repair, estimate); port skew 50.3 ps after the tree
+     - 651 (second global route)
+     - not routed
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations

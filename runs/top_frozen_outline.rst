@@ -932,3 +932,22 @@ of flat timing, e03's within 1.4 ps, IR sum VDD 1.838% and VSS 1.910%,
 SLVT share 6.62%, the withdrawn macro in none of 15 files, the shift of all
 17 chains, and the top's 58 floorplan items. t19 is the top of record
 (build/kdm_top_eco linked to it, ``TOP_RUN=t19``).
+
+
+The top on p09's views (t20, started)
+=====================================
+
+To take the partition p09 (hold cells, 53.7%), the top must be built again
+on its views. t20 runs the committed top back end from t14b's placement
+with p09's views (``make -f flow/kdm_top/back.mk
+KDM_PART_VIEWS=build/kdm_part_p09_views BACK_WORK=build/kdm_top_t20_back
+ROUTE_WORK=build/kdm_top_t20 ECO_WORK=build/kdm_top_t20w``, 8 threads; the
+views folder holds p09e's LEF, Liberty at SS, TT and FF and GDS). Its tree
+came out as t14b's: port skew 50.3 ps after the tree's repair (t14b 50.4),
+the same mean arrival (629.2 ps against 629.1), 2,452 hold buffers against
+2,467. On the first global route it read setup -118.8 ps and hold -123.0 ps
+(t14b -64.7 and -82.7) and 45 slews, and the repair brought them to setup
++7.6 ps, hold +10.0 ps and none (t14b +22.7 ps); the second global route
+ended with an overflow of 651 in its layer totals (t14b 652). Detailed
+routing had started when this record was written; t20 was not carried
+through its route, ECO or signoff here.
