@@ -125,31 +125,37 @@ A staging read must reach the lane's input register within 3 cycles, as the
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 25 25
+   :widths: 8 38 18 18 18
 
    * - Cycle
      - Register loaded at the end of the cycle
-     - e03 slack (ps), signed off
+     - p09 slack (ps), signed off
+     - e03 slack (ps)
      - e01 slack (ps)
    * - 1
      - pair read address register, into the macros' pins
+     - +695.1 (write data)
      - +694.7 (write data)
      - +660.5
    * - 2
      - staging read register, after the macro and the pair mux
+     - +650.5
      - +642.3
      - +649.7
    * - 3
      - lane input register
+     - +544.7
      - +498.4
      - +559.6
 
 The slacks are the worst path of each stage at SS from the routed partition
 and its extracted parasitics (``make -f flow/kdm_part_back.mk part-rebank``,
-rebank record; e03's paths are in runs/excerpts/kdm_part_e03_rebank_paths.txt).
-e03 is the partition on the frozen outline whose whole signoff run passes.
+rebank record; the paths are in runs/excerpts/kdm_part_p09_rebank_paths.txt
+and runs/excerpts/kdm_part_e03_rebank_paths.txt). p09 is the partition of
+record on the frozen outline (its hold cells are HB4xp67 in place of e03's
+BUFx2); e03 was the first partition there whose whole signoff run passed.
 The macro's clock-to-output takes 239.8 ps of cycle 2 and the pair mux
-three gates and about 150 ps in both runs. The macro has a typical Liberty
+three gates and about 150 ps in these runs. The macro has a typical Liberty
 view only, derated by 10% each way, so every figure through the macro is an
 estimate.
 
@@ -158,7 +164,7 @@ follows every read from the macro pins and requires that it reaches the lane
 input register exactly 3 cycles after its address register. It runs in all
 eleven bench runs and has never fired. The netlists carry no assertion, but
 the same bench runs pass in the sign-off gate simulation of the partition's
-synthesized and routed netlists (whole runs of p07, e01 and e03).
+synthesized and routed netlists (whole runs of p07, e01, e03 and p09).
 
 
 Open items
@@ -166,9 +172,11 @@ Open items
 
 * The three M4 spacing violations between abutting staging macros of e01
   are gone: the frozen outline stacks the macros with two rows between them,
-  and e03's routing and drc checks are clean. The detailed router still
-  reports one M4 short inside the obstruction of g_pair[0].u_left, which
-  signoff does not see because it takes the macros as black boxes (design
-  review I-9).
+  and the routing and drc checks of e03 and p09 are clean. The detailed
+  router's report of e03 kept one M4 short inside the obstruction of
+  g_pair[0].u_left, which signoff does not see because it takes the macros
+  as black boxes (design review I-9); p09's detailed route and its ECO's
+  route both end with no violation in the router's own report
+  (5_route_drc.rpt and 5_route_eco_drc.rpt empty).
 * No slow or fast view of the 128x64 macro exists in the kit, so the staging
   read's slack at SS rests on the derated typical view.

@@ -402,7 +402,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - 53.5% after the tree (p08 54.05%); partition_frozen_outline.rst
    * - p09
      - kdm_part
-     - h6's tree stage routed, ECO (every net routed again), views and GDS; whole signoff run (not recorded)
+     - h6's tree stage routed, ECO (every net routed again), views and GDS; whole signoff run with --record: SIGNOFF PASS (partition of record)
      - +12.4 (signoff, SS); SIGNOFF PASS
      - 0
      - +8.2 (signoff, FF)

@@ -234,3 +234,52 @@ so the netlist is the same):
 
 No fault was aborted, and the cross-check of 1,000 random detections by SAT
 found no disagreement. The run took 124.4 s on one thread.
+
+
+The partition of record (p09)
+=============================
+
+p09, the partition with the HB hold cells (runs/partition_frozen_outline.rst,
+section p09), became the partition of record. Its netlist was run the same
+way with the default netlist (``make fault-coverage``, with
+build/kdm_part_eco holding p09's ECO); the report is
+``build/checks/fault/kdm_part.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e03
+     - p09
+   * - cells read
+     - (not written down for e03)
+     - 95,944
+   * - collapsed faults in the totals
+     - 402,923
+     - 402,707
+   * - detected by random patterns
+     - 392,013 (3,630 kept)
+     - 391,797 (of 16,384, 3,630 kept)
+   * - detected by SAT patterns
+     - 8,611 (2,890 patterns)
+     - 8,611 (2,854 patterns)
+   * - proved untestable
+     - 2,299
+     - 2,299 (749 unused, 384 tied, 1,166 redundant)
+   * - fault coverage
+     - 99.43%
+     - 99.43% (uncollapsed 99.26%)
+   * - test coverage
+     - 100.00%
+     - 100.00%
+   * - pattern count
+     - 6,520 (3,630 + 2,890)
+     - 6,484
+   * - spare cells, outside the totals
+     - 4,500 collapsed faults, all untestable
+     - 4,500 collapsed faults, all untestable
+
+No fault was aborted and the cross-check of 1,000 random detections found
+no disagreement. The run took 126.3 s on one thread. The hold cells
+(HB4xp67) are buffers to the simulator, so the untestable faults are the
+same in number and cause as e03's.

@@ -323,6 +323,37 @@ e03's views, so p09 is not the partition of record yet: taking it means
 building the top again on its views, which was not done here.
 
 
+p09 as the partition of record
+------------------------------
+
+``KDM_PART_HOLD_CELLS`` is now 1 by default and p09 is the partition of
+record (``PART_RUN=p09``); build/kdm_part_eco holds its ECO and the views
+beside the placed partition are its views. Its whole signoff run with
+``--record`` (``signoff run signoff/kdm_part.toml -j 6 --record``,
+runs/excerpts/kdm_part_p09_record_run.txt) says SIGNOFF PASS, 28 checks
+passed (record not compared, since the run wrote it): setup +12.4 ps at SS,
+hold +8.2 ps at FF, 12,863.2 um2 of cells, 439,745 um of wire, 55.13 mW at
+TT, static drop VDD 0.372% and VSS 0.396% (at u_table_ram.u_macro),
+utilization 53.70%. These are p09's figures of the unrecorded run above, to
+the digit. The router's own reports of p09's detailed route and of its
+ECO's route are empty (no violation), so the M4 short that e03's report
+kept inside g_pair[0].u_left's obstruction (design review I-9) is not in
+p09. The own checks on p09's final netlist pass: the shift simulation of
+its 16 chains (``make scan-shift-part``, 9,041 flops, 822 shift cycles,
+Icarus), the fault simulation (``make fault-coverage``: 99.43% fault
+coverage, 100.00% test coverage, runs/fault_coverage.rst) and the staging
+read's three stages (``part-rebank``: +695.1, +650.5 and +544.7 ps at SS,
+runs/excerpts/kdm_part_p09_rebank_paths.txt).
+
+The committed back end rebuilt p09's first two stages byte for byte. A make
+of the rebank target, run before the work area had its stitch key, started
+the back end again in build/kdm_part_back at 8 threads with the default
+``KDM_PART_HOLD_CELLS=1``; it was stopped in its global route. Its stitched
+placement and its 4_cts.odb have the md5 of h6's (aee0b888... and
+7d0072c8...), although h6 ran at 4 threads with the cell list on make's
+command line. p09's route and ECO were not rebuilt by it, and the later
+stages in build/kdm_part_back are p09's own.
+
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================
 
