@@ -166,7 +166,7 @@ ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 KDM_ECO_VT ?= 1
 
 # Between the two, the routed fix (eco_fix_find.tcl finds, one corner a
-# session, the clock pins within 1 ps of the 60 ps limit at TT and the
+# session, the clock pins within 4 ps of the 60 ps limit at TT and the
 # standard-cell pins within 10 ps of 320 ps at SS; eco_fix.tcl splits the
 # clock leaves and buffers the data nets, routes only the changed nets and
 # extracts), KDM_ECO_FIX=1 by default. With nothing found, no cell changes

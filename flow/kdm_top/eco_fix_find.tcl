@@ -2,7 +2,11 @@
 # routed top, and writes the plan of the routed fix (eco_fix.tcl), run by
 # flow/kdm_top/back.mk in a session of its own, one corner a session:
 #   TT: register clock pins over the clock pin slew limit (60 ps at TT in
-#       signoff's clock checks) less KDM_FIX_CLOCK_MARGIN ps
+#       signoff's clock checks) less KDM_FIX_CLOCK_MARGIN ps (4 by default:
+#       clkbuf_leaf_158's slowest pin read 57.5 ps in t14bw's signoff run
+#       and 59.99 ps in t19's, after the fix had routed every signal net
+#       again, so a margin of 1 ps left it alone; with 4 ps, t14b's route
+#       gives leaves 181, 44 and 158)
 #   SS: any other input pin of a standard cell over the Liberty's 320 ps less
 #       KDM_FIX_DATA_MARGIN ps (slews are largest at SS)
 #
@@ -40,7 +44,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set clock_limit 60.0
 set data_limit 320.0
-set clock_margin [expr { [info exists ::env(KDM_FIX_CLOCK_MARGIN)] ? $::env(KDM_FIX_CLOCK_MARGIN) : 1.0 }]
+set clock_margin [expr { [info exists ::env(KDM_FIX_CLOCK_MARGIN)] ? $::env(KDM_FIX_CLOCK_MARGIN) : 4.0 }]
 set data_margin [expr { [info exists ::env(KDM_FIX_DATA_MARGIN)] ? $::env(KDM_FIX_DATA_MARGIN) : 10.0 }]
 
 proc kdm_fix_slew { pin } {
