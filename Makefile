@@ -117,7 +117,7 @@ top-gds: top-place
 	$(TOP_BACK_MAKE) KDM_PART_VIEWS=$(abspath $(PART_VIEWS_DIR)) top-gds
 
 # The manifest names the run of each level's layout.
-PART_RUN ?= p09
+PART_RUN ?= e03
 TOP_RUN ?= t19
 
 views: top-gds

@@ -365,8 +365,13 @@ it, the fix, and the run or check that covers it.
        not see because the SRAMs are black boxes.
      - minor
      - A route mend stage (flow/scripts/eco_route_mend.tcl) reroutes the
-       nets near a fault; on e03 it did not converge and was stopped.
-     - not closed (runs, Partition on the frozen outline)
+       nets near a fault; on e03 it did not converge and was stopped. The
+       partition p09 (hold cells in place of BUFx2) routes with no
+       violation: its detailed route and its ECO's route leave the router's
+       reports empty; it is not the partition of record.
+     - not closed on e03, the partition of record; p09's router reports
+       are empty (runs, Partition on the frozen outline, p09's record and
+       release runs)
    * - I-10
      - Port skew of t02 was 180 ps against 57 ps on 57 of 260 port registers,
        and 80.7 ps on t10: the tree's branch for x = 200 to 345 um leaves the
@@ -421,9 +426,13 @@ it, the fix, and the run or check that covers it.
        cells not to use bars the HB hold cells with every other name that
        holds xp; KDM_PART_HOLD_CELLS=1 frees them in the back end. With
        them at the 10 ps margin, the tree stage reads 53.5% and hold +9.8
-       ps (h6), and the routed, ECO'd partition p09 53.7%, with a whole
-       signoff run that passes (setup +12.4 ps at SS, hold +8.2 ps at FF;
-       not recorded). The top of record is built on e03's views, so p09
-       is not yet the partition of record (runs, Hold cells of less area).
+       ps (h6), and the routed, ECO'd partition p09 53.7%, whose whole
+       signoff runs with --record and with --release pass (setup +12.4 ps
+       at SS, hold +8.2 ps at FF). The top built on p09's views (t20)
+       missed setup by 91.1 ps at partition 0's record pins and kept 5
+       slew misses after its ECO, where the global route's repair had left
+       +7.6 ps and no slew miss on its estimate, so the top of
+       record stays t19 on e03 (runs, Hold cells of less area; Top on the
+       frozen outline, t20).
      - make routed-floorplan-check: fails on e03 (54.43%), passes on p09
-       (53.7%); not closed until the top is built on p09
+       (53.7%); not closed until a top on p09 signs off

@@ -129,31 +129,32 @@ A staging read must reach the lane's input register within 3 cycles, as the
 
    * - Cycle
      - Register loaded at the end of the cycle
-     - p09 slack (ps), signed off
-     - e03 slack (ps)
+     - e03 slack (ps), signed off
+     - p09 slack (ps)
      - e01 slack (ps)
    * - 1
      - pair read address register, into the macros' pins
-     - +695.1 (write data)
      - +694.7 (write data)
+     - +695.1 (write data)
      - +660.5
    * - 2
      - staging read register, after the macro and the pair mux
-     - +650.5
      - +642.3
+     - +650.5
      - +649.7
    * - 3
      - lane input register
-     - +544.7
      - +498.4
+     - +544.7
      - +559.6
 
 The slacks are the worst path of each stage at SS from the routed partition
 and its extracted parasitics (``make -f flow/kdm_part_back.mk part-rebank``,
 rebank record; the paths are in runs/excerpts/kdm_part_p09_rebank_paths.txt
-and runs/excerpts/kdm_part_e03_rebank_paths.txt). p09 is the partition of
-record on the frozen outline (its hold cells are HB4xp67 in place of e03's
-BUFx2); e03 was the first partition there whose whole signoff run passed.
+and runs/excerpts/kdm_part_e03_rebank_paths.txt). e03 is the partition of
+record on the frozen outline, under the signed-off top; p09 (hold cells
+HB4xp67 in place of e03's BUFx2) signs off alone but is not under a
+signed-off top.
 The macro's clock-to-output takes 239.8 ps of cycle 2 and the pair mux
 three gates and about 150 ps in these runs. The macro has a typical Liberty
 view only, derated by 10% each way, so every figure through the macro is an
@@ -177,6 +178,7 @@ Open items
   g_pair[0].u_left, which signoff does not see because it takes the macros
   as black boxes (design review I-9); p09's detailed route and its ECO's
   route both end with no violation in the router's own report
-  (5_route_drc.rpt and 5_route_eco_drc.rpt empty).
+  (5_route_drc.rpt and 5_route_eco_drc.rpt empty), but p09 is not the
+  partition of record.
 * No slow or fast view of the 128x64 macro exists in the kit, so the staging
   read's slack at SS rests on the derated typical view.

@@ -402,7 +402,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - 53.5% after the tree (p08 54.05%); partition_frozen_outline.rst
    * - p09
      - kdm_part
-     - h6's tree stage routed, ECO (every net routed again), views and GDS; whole signoff run with --record: SIGNOFF PASS (partition of record)
+     - h6's tree stage routed, ECO (every net routed again), views and GDS; whole signoff runs with --record and with --release: SIGNOFF PASS; not the partition of record (the top on its views, t20, fails)
      - +12.4 (signoff, SS); SIGNOFF PASS
      - 0
      - +8.2 (signoff, FF)
@@ -457,12 +457,12 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t20
      - kdm_top
-     - top back end on p09's views from t14b's placement: tree, first global route and repair, second global route (detailed routing started, not finished here)
-     - +7.6 (after repair, estimate, SS)
+     - top back end on p09's views from t14b's placement: tree, global route and repair, detailed route, ECO with the routed fix (3 leaves, 7 repeaters) and the threshold-voltage ECO (198 swaps); fails, no signoff run
+     - -91.1 (ECO session, SS)
      - n/a
-     - +10.0 (after repair, estimate); port skew 50.3 ps after the tree
+     - -3.3 (ECO session, FF); 5 slews; port skew 50.4 ps
      - 651 (second global route)
-     - not routed
+     - 0 (router's own count)
      - 17,340
      - n/a
      - n/a

@@ -236,14 +236,14 @@ No fault was aborted, and the cross-check of 1,000 random detections by SAT
 found no disagreement. The run took 124.4 s on one thread.
 
 
-The partition of record (p09)
-=============================
+The partition with hold cells (p09)
+===================================
 
 p09, the partition with the HB hold cells (runs/partition_frozen_outline.rst,
-section p09), became the partition of record. Its netlist was run the same
-way with the default netlist (``make fault-coverage``, with
-build/kdm_part_eco holding p09's ECO); the report is
-``build/checks/fault/kdm_part.txt``:
+section p09), was run the same way with the default netlist (``make
+fault-coverage``, while build/kdm_part_eco held p09's ECO; the report was
+``build/checks/fault/kdm_part.txt``). p09 is signed off alone but is not
+the partition of record, which stays e03:
 
 .. list-table::
    :header-rows: 1

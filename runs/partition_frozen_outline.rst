@@ -323,15 +323,18 @@ e03's views, so p09 is not the partition of record yet: taking it means
 building the top again on its views, which was not done here.
 
 
-p09 as the partition of record
-------------------------------
+p09's record and release runs, and why e03 stays
+-------------------------------------------------
 
-``KDM_PART_HOLD_CELLS`` is now 1 by default and p09 is the partition of
-record (``PART_RUN=p09``); build/kdm_part_eco holds its ECO and the views
-beside the placed partition are its views. Its whole signoff run with
-``--record`` (``signoff run signoff/kdm_part.toml -j 6 --record``,
-runs/excerpts/kdm_part_p09_record_run.txt) says SIGNOFF PASS, 28 checks
-passed (record not compared, since the run wrote it): setup +12.4 ps at SS,
+For a while p09 was taken as the partition of record (commit 71153d0:
+``KDM_PART_HOLD_CELLS=1`` by default, ``PART_RUN=p09``, build/kdm_part_eco
+holding p09's ECO and the views beside the placed partition p09's). Its
+whole signoff run with ``--record`` (``signoff run signoff/kdm_part.toml
+-j 6 --record``, runs/excerpts/kdm_part_p09_record_run.txt) says SIGNOFF
+PASS, 28 checks passed (record not compared, since the run wrote it), and a
+whole run with ``--release`` against that record
+(runs/excerpts/kdm_part_p09_release.txt) says SIGNOFF PASS, 29 checks
+passed. The figures: setup +12.4 ps at SS,
 hold +8.2 ps at FF, 12,863.2 um2 of cells, 439,745 um of wire, 55.13 mW at
 TT, static drop VDD 0.372% and VSS 0.396% (at u_table_ram.u_macro),
 utilization 53.70%. These are p09's figures of the unrecorded run above, to
@@ -353,6 +356,14 @@ placement and its 4_cts.odb have the md5 of h6's (aee0b888... and
 7d0072c8...), although h6 ran at 4 threads with the cell list on make's
 command line. p09's route and ECO were not rebuilt by it, and the later
 stages in build/kdm_part_back are p09's own.
+
+The top built on p09's views (t20, runs/top_frozen_outline.rst) missed setup
+by 91.1 ps at SS at partition 0's record pins and kept 5 slew misses after
+its ECO. So e03 stays the partition of record, under the signed-off top
+t19: ``KDM_PART_HOLD_CELLS`` is 0 by default again, ``PART_RUN=e03``, the
+work areas hold e03 again, and runs/signoff.csv holds e03's rows as its own
+``--record`` run wrote them (p09's rows were taken out). p09 remains the
+partition that meets 54%, signed off alone.
 
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================

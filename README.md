@@ -35,14 +35,18 @@ passed: setup +12.9 ps at SS, hold +1.8 ps at FF, port skew 50.4, 49.0 and
 figure is 0.01 ps inside its limit, on a leaf (clkbuf_leaf_158) that the fix
 left alone because its worst pin read 57.5 ps on t14bw; it is listed below.
 
-Three items keep the release open. The partition of record misses the 54%
+Four items keep the release open. The partition of record misses the 54%
 routed utilization of its floorplan check (54.43%); a partition that meets
-it, p09 (hold cells HB4xp67 in place of BUFx2, 53.7%, a whole signoff run
-that passes), is built, but the top has not yet been built on its views.
-The top's global route still ends with overflow before detailed routing,
-which the detailed router takes up. And `make signoff` has not been run
-from a clean checkout end to end (about 8.5 hours, more than one working
-session).
+it, p09 (hold cells HB4xp67 in place of BUFx2, 53.7%), passes its whole
+signoff runs with `--record` and `--release`, but the top built on its
+views (t20) missed setup by 91.1 ps and kept 5 slew misses after its ECO,
+so the top of record stays t19 on e03. The top's global route still ends
+with overflow before detailed routing, which the detailed router takes up.
+The committed flow does not rebuild t19's placement, which was made before
+the class-size multicycle paths entered the top's SDC. And `make signoff`
+has not been run from a clean checkout end to end (a run on p09's setting
+rebuilt p09 exactly and had reached the top's detailed routing when these
+figures were written).
 
 ## Targets and measured results
 
@@ -151,8 +155,15 @@ Open (`runs/`, `doc/design_review.rst`):
   which the platform's list bars with every other xp cell
   (`KDM_PART_HOLD_CELLS=1` in `flow/kdm_part_back.mk`, default 0), gives
   p09: 5,604 HB4xp67, 53.7% by the check, and a whole signoff run that
-  passes (setup +12.4 ps at SS, hold +8.2 ps at FF; not recorded). Taking
-  p09 means building the top again on its views, which has not been done.
+  passes with `--record` and with `--release` (setup +12.4 ps at SS, hold
+  +8.2 ps at FF; `runs/excerpts/kdm_part_p09_record_run.txt`,
+  `kdm_part_p09_release.txt`). The top built on p09's views from t14b's
+  placement (t20) fails: after its routed fix and threshold-voltage ECO,
+  setup -91.1 ps at SS into partition 0's record pin rec_data[62], hold
+  -3.3 ps at FF and 5 slew misses, on nets that detailed routing made far
+  slower than the global route's repair had estimated
+  (`runs/top_frozen_outline.rst`, t20; `runs/excerpts/kdm_top_t20_eco.txt`).
+  runs/signoff.csv keeps e03's rows.
 - The clock pin slew of the top reads 59.99 ps at TT against 60 on
   u_selector.class_size[0][317] (clkbuf_leaf_158), 0.01 ps inside the
   limit. The routed fix looks for pins within 1 ps of the limit on the
@@ -165,10 +176,18 @@ Open (`runs/`, `doc/design_review.rst`):
   requirement of no overflow before detailed routing is not met; the
   detailed router takes the overflow up (0 violations) (design review I-1).
 - `make signoff` from a clean checkout has not been run end to end on this
-  state; t14b2 rebuilt the top's route stage byte for byte and an earlier
-  clean rebuild of the partition matched its placement and tree, but the
-  chain as a whole (about 8.5 hours) was not run. Release 1.0 has not been
-  made.
+  state. t14b2 rebuilt the top's route stage byte for byte from t14b's
+  placement, but that placement (build/kdm_top, placed before commit
+  c795f76 added the class-size multicycle paths to the top's SDC) is not
+  what the committed flow places now: a clean checkout's top is equal by
+  md5 through pin placement and differs from global placement on. So t19
+  is not rebuilt from a clean checkout. A clean checkout of commit 71153d0
+  (`KDM_PART_HOLD_CELLS=1`) rebuilt p09 exactly (ECO'd DEF equal byte for
+  byte) and its own top read setup +23.3 ps after the global route's
+  repair; it was in detailed routing when these figures were written.
+  Release 1.0 has not been made.
+- The routed fix now takes clock leaves within 4 ps of the 60 ps limit
+  (`flow/kdm_top/eco_fix_find.tcl`); t19 was built with 1 ps.
 - The detailed router's report of e03 keeps one M4 short inside staging
   macro g_pair[0].u_left's obstruction, which signoff does not see (design
   review I-9).
