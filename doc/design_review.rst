@@ -430,9 +430,11 @@ it, the fix, and the run or check that covers it.
        signoff runs with --record and with --release pass (setup +12.4 ps
        at SS, hold +8.2 ps at FF). The top built on p09's views (t20)
        missed setup by 91.1 ps at partition 0's record pins and kept 5
-       slew misses after its ECO, where the global route's repair had left
-       +7.6 ps and no slew miss on its estimate, so the top of
-       record stays t19 on e03 (runs, Hold cells of less area; Top on the
+       slew misses after its ECO. The record pins' miss is p09's view: a
+       HB4xp67 hold cell behind the pin under the ~900 ps slew of the
+       top's record legs, which no limit bounds at a partition pin (on
+       t19's block the pin reads +192.9 ps with e03's view and -58.3 ps
+       with p09's). The top of record stays t19 on e03 (runs, Hold cells of less area; Top on the
        frozen outline, t20).
      - make routed-floorplan-check: fails on e03 (54.43%), passes on p09
        (53.7%); not closed until a top on p09 signs off

@@ -160,9 +160,14 @@ Open (`runs/`, `doc/design_review.rst`):
   `kdm_part_p09_release.txt`). The top built on p09's views from t14b's
   placement (t20) fails: after its routed fix and threshold-voltage ECO,
   setup -91.1 ps at SS into partition 0's record pin rec_data[62], hold
-  -3.3 ps at FF and 5 slew misses, on nets that detailed routing made far
-  slower than the global route's repair had estimated
-  (`runs/top_frozen_outline.rst`, t20; `runs/excerpts/kdm_top_t20_eco.txt`).
+  -3.3 ps at FF and 5 slew misses (`runs/top_frozen_outline.rst`, t20;
+  `runs/excerpts/kdm_top_t20_eco.txt`). The record pins' miss comes from
+  p09's view: the first cell behind the pin is now a HB4xp67 delay cell,
+  and the top's record legs reach the far partitions with slews near 1 ns,
+  because the partition's views carry no slew limit at their inputs; on
+  t19's own block p09's view turns that pin from +192.9 to -58.3 ps. A
+  limit at the partition's inputs that the top's repair meets is the next
+  step.
   runs/signoff.csv keeps e03's rows.
 - The clock pin slew of the top reads 59.99 ps at TT against 60 on
   u_selector.class_size[0][317] (clkbuf_leaf_158), 0.01 ps inside the
