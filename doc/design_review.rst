@@ -438,3 +438,24 @@ it, the fix, and the run or check that covers it.
        frozen outline, t20).
      - make routed-floorplan-check: fails on e03 (54.43%), passes on p09
        (53.7%); not closed until a top on p09 signs off
+   * - I-13
+     - The partitions' Liberty views set no slew limit on their inputs, so
+       neither the top's repair nor signoff bounds the slew at a partition
+       pin, while the first cell behind it is a standard cell
+       characterized to 320 ps. On t19 at SS, 903 of the 1,920 data input
+       pins of the eight partitions are over 320 ps: 720 of 1,464
+       rec_data pins (worst 1,132 ps), 135 of 224 cfg_wdata, 35 of 48
+       cfg_addr, and test_mode up to 2,382 ps with the test pins free.
+       The views time those pins correctly (their checks are measured up
+       to 2,560 ps of slew), but the cells inside run outside their
+       characterization, and a slower first cell (p09's HB4xp67) turns the
+       slew into a setup miss (I-12).
+     - serious
+     - flow/scripts/views.tcl writes max_transition 320 ps on every data
+       input of a view (KDM_VIEW_INPUT_SLEW), which the top's repair and
+       signoff then read; the top is to be built again on such views
+       (trial t21 on p09's views from t14b's placement).
+     - scripts/partition_pin_slew.tcl on t19
+       (runs/excerpts/kdm_top_t19_partition_pin_slews.txt); not closed:
+       the views of record (e03) carry no limit and no top has been
+       signed off on views that do

@@ -213,6 +213,20 @@ if {[info exists port_spef]} {
   file delete $port_spef
 }
 
+# INPUT SLEW LIMIT
+# The first cell behind an input pin takes the pin's slew, and the kit's
+# standard cells are characterized up to 320 ps. The views carried no limit,
+# so the top's repair left the record legs to reach 720 of the partitions'
+# record pins with over 320 ps at SS in t19 (up to about 1 ns), which only
+# the cells inside would have flagged. Each data input (not the clocks) now
+# carries max_transition KDM_VIEW_INPUT_SLEW ps (320 by default), which the
+# top's repair and signoff read.
+set input_slew_limit [expr {[info exists ::env(KDM_VIEW_INPUT_SLEW)] ? $::env(KDM_VIEW_INPUT_SLEW) : 320}]
+set data_inputs [dict create]
+foreach port $inputs {
+  dict set data_inputs [get_full_name $port] 1
+}
+
 # TABLES
 proc row {values} {
   return "\"[join [lmap value $values { format %.5f $value }] {, }]\""
@@ -220,6 +234,7 @@ proc row {values} {
 
 set text {}
 set pin ""
+set limited 0
 set checks 0
 set arcs 0
 set template ""
@@ -259,6 +274,11 @@ foreach line $lines {
   if {[regexp {^\s*bus\(} $line]} {
     set pin ""
   }
+  if {[dict exists $data_inputs $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend text $line "${indent}max_transition : [format %.4f $input_slew_limit];"
+    incr limited
+    continue
+  }
   regexp {related_pin : "([^"]+)";} $line -> related
   regexp {timing_type : (\w+);} $line -> check
   if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
@@ -296,10 +316,14 @@ foreach line $lines {
 if {$checks == 0 || $arcs == 0} {
   error "views: $checks input checks and $arcs output tables found in $model"
 }
+if {$limited != [dict size $data_inputs]} {
+  error "views: slew limit written on $limited of [dict size $data_inputs] data inputs"
+}
 set handle [open $view w]
 puts -nonewline $handle [join $text "\n"]
 close $handle
-puts "views: $checks input checks and $arcs output tables of $view over [llength $clock_slews] clock slews"
+puts "views: $checks input checks and $arcs output tables of $view over [llength $clock_slews] clock slews,\
+  max_transition $input_slew_limit ps on $limited inputs"
 
 # ABSTRACT
 # The supply pins are the top straps of each level's grid (M5 in the

@@ -169,6 +169,17 @@ Open (`runs/`, `doc/design_review.rst`):
   limit at the partition's inputs that the top's repair meets is the next
   step.
   runs/signoff.csv keeps e03's rows.
+- The partitions' views set no slew limit on their inputs, so nothing
+  bounds the slew at a partition pin: on t19 at SS, 903 of the 1,920
+  data input pins of the eight partitions are over the 320 ps to which the
+  standard cell behind each pin is characterized (720 of 1,464 record
+  pins, worst 1,132 ps; `scripts/partition_pin_slew.tcl`,
+  `runs/excerpts/kdm_top_t19_partition_pin_slews.txt`; design review
+  I-13). The views time those pins over slews up to 2,560 ps, and signoff
+  passes, but the cells inside run outside their characterization. The
+  views now carry max_transition 320 ps on every data input
+  (`flow/scripts/views.tcl`); no top has been signed off on such views
+  yet (trial t21 started on p09's).
 - The clock pin slew of the top reads 59.99 ps at TT against 60 on
   u_selector.class_size[0][317] (clkbuf_leaf_158), 0.01 ps inside the
   limit. The routed fix looks for pins within 1 ps of the limit on the
