@@ -79,7 +79,7 @@ are the first pass's (scripts of da094f1, figures of 6307aac).
 | Partition utilization | 54% routed | 54.4% of the core after the ECO (54% in p08's final report) | routed floorplan check of e03 |
 | Partition routing, DRC, LVS | clean | clean; the router's own report keeps one M4 short inside a staging macro's obstruction, which signoff does not see | signoff e03 |
 | Setup and hold, kdm_top | no violation | setup +12.9 ps at SS, hold +1.8 ps at FF; t14bw +23.8 ps and +1.7 ps | signoff of t19 (`runs/excerpts/kdm_top_t19_record_run.txt`) |
-| Slew and capacitance, kdm_top | none over | none over at SS, TT and FF (worst 0.3042 ns at SS against 0.32 ns); no capacitance; t14bw 1 pin (0.3395 ns) | signoff of t19 |
+| Slew and capacitance, kdm_top | none over | none over at the top's own cells at SS, TT and FF (worst 0.3042 ns at SS against 0.32 ns); no capacitance; t14bw 1 pin (0.3395 ns). At the partitions' input pins, which the views did not limit, 903 of 1,920 are over 320 ps at SS (design review I-13) | signoff of t19; `scripts/partition_pin_slew.tcl` |
 | Port skew, kdm_top | at most 57 ps | 50.4 ps at SS, 49.0 ps at TT, 50.7 ps at FF; clock pin slew 59.99 ps at TT (at most 60; 0.01 ps inside); t14bw 69.6 ps on 12 pins | signoff of t19 |
 | Global route of the top | no overflow before detailed routing | 652 in the layer totals after 10 rounds (t14b's second global route); 0 after 34 rounds on t10's tree (g50), but with the clock wires detoured (setup -619 ps on that route) | `runs/top_frozen_outline.rst` |
 | Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff of t19 |
@@ -134,7 +134,8 @@ Closed:
 - kdm_top signed off: the whole signoff run of t19 with `--record` (which
   wrote the top's rows of `runs/signoff.csv`) says SIGNOFF PASS, 29 checks,
   among them slack (setup +12.9 ps at SS, hold +1.8 ps at FF), electrical
-  (no slew or capacitance over), clocks (port skew within 57 ps at every
+  (no slew or capacitance over at the top's own cells; the partitions'
+  input pins are open, below), clocks (port skew within 57 ps at every
   corner, no clock pin over 60 ps at TT), equiv, rtl, lvs, drc, routing,
   gatesim, bench, coverage, mutants, ir and power (457.1 mW at TT). The own
   checks on t19 pass: flat timing in func and shift at SS and FF, scan
