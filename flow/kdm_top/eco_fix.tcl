@@ -71,6 +71,20 @@ proc kdm_fix_centre { insts } {
   return [list [expr { $x / $n }] [expr { $y / $n }]]
 }
 
+# The centre of some pins: a partition's pin lies on its south edge, far
+# from the partition's centre.
+proc kdm_fix_pin_centre { iterms } {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set n [llength $iterms]
+  return [list [expr { $x / $n }] [expr { $y / $n }]]
+}
+
 # A new cell of the given master, its input on input_net, its output on a
 # new net that takes over the given sink pins of from_net. The cell is put
 # with its centre at (x, y) and legalised later.
@@ -160,8 +174,8 @@ foreach edit $plan {
     set driver_pin [kdm_fix_iterm [lindex $edit 1]]
     set net [$driver_pin getNet]
     set sinks [lmap name [lrange $edit 2 end] { kdm_fix_iterm $name }]
-    lassign [kdm_fix_centre [lmap iterm $sinks { $iterm getInst }]] x1 y1
-    lassign [kdm_fix_centre [list [$driver_pin getInst]]] x0 y0
+    lassign [kdm_fix_pin_centre $sinks] x1 y1
+    lassign [kdm_fix_pin_centre [list $driver_pin]] x0 y0
     # A BUFx6f of the driver's flavour (L where the driver has none)
     set flavour L
     regexp {_ASAP7_75t_(SL|L|R)$} [[[$driver_pin getInst] getMaster] getName] -> flavour

@@ -7,8 +7,8 @@
 #       and 59.99 ps in t19's, after the fix had routed every signal net
 #       again, so a margin of 1 ps left it alone; with 4 ps, t14b's route
 #       gives leaves 181, 44 and 158)
-#   SS: any other input pin of a standard cell over the Liberty's 320 ps less
-#       KDM_FIX_DATA_MARGIN ps (slews are largest at SS)
+#   SS: any other input pin of a standard cell or a partition over the
+#       Liberty's 320 ps less KDM_FIX_DATA_MARGIN ps (slews are largest at SS)
 #
 # Plan lines (tab-separated), read by eco_fix.tcl:
 #   split    <leaf driver> <sink instance>...
@@ -121,9 +121,11 @@ if { $corner eq "TT" } {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       continue
     }
-    # Pins of the partitions and memories have the limits of their own
-    # views, which signoff found met.
-    if { [[[$iterm getInst] getMaster] isBlock] } {
+    # The partitions' views limit their data inputs to the standard cells'
+    # 320 ps (flow/scripts/views.tcl), so their pins are held to the same
+    # limit here; the memories' pins have the limits of their own views.
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] && [$master getName] ne "kdm_part" } {
       continue
     }
     set db_net [$iterm getNet]
