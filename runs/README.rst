@@ -466,6 +466,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t21
+     - kdm_top
+     - top back end on p09's views with the input slew limit (max_transition 320 ps) from t14b's placement: tree, global route and repair, second global route (detailed routing started)
+     - +20.9 (after repair, estimate, SS)
+     - n/a
+     - +10.0 (after repair, estimate)
+     - 430 (second global route)
+     - not routed yet
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
