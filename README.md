@@ -200,8 +200,10 @@ Open (`runs/`, `doc/design_review.rst`):
   md5 through pin placement and differs from global placement on. So t19
   is not rebuilt from a clean checkout. A clean checkout of commit 71153d0
   (`KDM_PART_HOLD_CELLS=1`) rebuilt p09 exactly (ECO'd DEF equal byte for
-  byte) and its own top read setup +23.3 ps after the global route's
-  repair; it was in detailed routing when these figures were written.
+  byte) and its own top (r1) routed to no violation but read setup
+  -144.2 ps and 10 slews before its ECO, like t20 on the same views; it
+  was stopped there, since its flow predates the views' input slew
+  limit.
   Release 1.0 has not been made.
 - The routed fix now takes clock leaves within 4 ps of the 60 ps limit
   (`flow/kdm_top/eco_fix_find.tcl`); t19 was built with 1 ps.
