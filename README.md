@@ -45,8 +45,11 @@ with overflow before detailed routing, which the detailed router takes up.
 The committed flow does not rebuild t19's placement, which was made before
 the class-size multicycle paths entered the top's SDC. And `make signoff`
 has not been run from a clean checkout end to end (a run on p09's setting
-rebuilt p09 exactly and had reached the top's detailed routing when these
-figures were written).
+rebuilt p09 exactly, and was stopped after the top's detailed routing).
+A fifth item was found on the way: the partitions' views set no slew limit
+on their inputs, and t19 leaves 903 partition input pins over 320 ps at SS
+(design review I-13); the views now carry the limit, and t21, the top on
+p09's views with it, is being built.
 
 ## Targets and measured results
 
