@@ -21,7 +21,12 @@ extracted parasitics and an SDC without a driving cell on the clock ports.
 Input checks are measured at every pair of data and clock slews, and every
 output's delay and transition tables at every load of the table with that
 load on the port, so the tables hold the wire inside the level and the
-output pins carry no capacitance of their own. The partition's views (e03)
+output pins carry no capacitance of their own. Views written by the
+current flow also carry max_transition 320 ps on every data input, the
+limit to which the standard cell behind each pin is characterized, so the
+chip must drive the block's inputs within it; the views of t19 and e03 in
+the hand-off were written before that limit and do not carry it (design
+review I-13). The partition's views (e03)
 come from a signed-off run; the top's views do not yet, and the README
 lists what is open.
 
