@@ -453,9 +453,10 @@ it, the fix, and the run or check that covers it.
      - serious
      - flow/scripts/views.tcl writes max_transition 320 ps on every data
        input of a view (KDM_VIEW_INPUT_SLEW), which the top's repair and
-       signoff then read; the top is to be built again on such views
-       (trial t21 on p09's views from t14b's placement).
-     - scripts/partition_pin_slew.tcl on t19
-       (runs/excerpts/kdm_top_t19_partition_pin_slews.txt); not closed:
-       the views of record (e03) carry no limit and no top has been
-       signed off on views that do
+       signoff then read, and the top's routed fix holds partition pins to
+       it. t21, the top on p09's views with the limit, routed with no
+       partition pin over 320 ps at SS (worst 287.3 ps).
+     - scripts/partition_pin_slew.tcl on t19 and t21
+       (runs/excerpts/kdm_top_t19_partition_pin_slews.txt,
+       kdm_top_t21_routed.txt); not closed: the views of record (e03)
+       carry no limit and no top has been signed off on views that do
