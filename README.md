@@ -35,21 +35,21 @@ passed: setup +12.9 ps at SS, hold +1.8 ps at FF, port skew 50.4, 49.0 and
 figure is 0.01 ps inside its limit, on a leaf (clkbuf_leaf_158) that the fix
 left alone because its worst pin read 57.5 ps on t14bw; it is listed below.
 
-Four items keep the release open. The partition of record misses the 54%
+Five items keep the release open. The partition of record misses the 54%
 routed utilization of its floorplan check (54.43%); a partition that meets
 it, p09 (hold cells HB4xp67 in place of BUFx2, 53.7%), passes its whole
 signoff runs with `--record` and `--release`, but the top built on its
 views (t20) missed setup by 91.1 ps and kept 5 slew misses after its ECO,
-so the top of record stays t19 on e03. The top's global route still ends
-with overflow before detailed routing, which the detailed router takes up.
-The committed flow does not rebuild t19's placement, which was made before
-the class-size multicycle paths entered the top's SDC. And `make signoff`
-has not been run from a clean checkout end to end (a run on p09's setting
+so the top of record stays t19 on e03. The partitions' views set no slew
+limit on their inputs, and t19 leaves 903 partition input pins over the
+320 ps to which the cell behind each is characterized (design review
+I-13); the views now carry the limit, and t21, the top on p09's views with
+it, routed with none over. The top's global route still ends with overflow
+before detailed routing, which the detailed router takes up. The committed
+flow does not rebuild t19's placement, which was made before the
+class-size multicycle paths entered the top's SDC. And `make signoff` has
+not been run from a clean checkout end to end (a run on p09's setting
 rebuilt p09 exactly, and was stopped after the top's detailed routing).
-A fifth item was found on the way: the partitions' views set no slew limit
-on their inputs, and t19 leaves 903 partition input pins over 320 ps at SS
-(design review I-13); the views now carry the limit, and t21, the top on
-p09's views with it, is being built.
 
 ## Targets and measured results
 
@@ -59,8 +59,9 @@ The top's t11 (placement of t10, tree) was built with the scripts of
 b5dd426 and t14b (route stage) with those of 37f6489; the scripts of
 112ca02 rebuild t14b's repaired and routed block byte for byte (run t14b2).
 t19 (the routed fix and the threshold-voltage ECO on t14b) was built with
-the ECO scripts of 4a5db9c, unchanged since. The top's figures were taken
-on the files of 4a5db9c with `TOP_RUN=t19` (this README's commit): the
+the ECO scripts of 4a5db9c; the routed fix has changed since (commits
+f981072 and d82d9c9: a 4 ps clock margin, partition pins held to 320 ps).
+The top's figures were taken on the files of 4a5db9c with `TOP_RUN=t19`: the
 whole signoff run of t19 with `--record` and the own checks on it
 (`runs/excerpts/kdm_top_t19_own_checks.txt`). p09 (the partition with
 hold cells) was built with the scripts of 4a5db9c and is not the partition
