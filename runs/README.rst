@@ -468,12 +468,12 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t21
      - kdm_top
-     - top back end on p09's views with the input slew limit (max_transition 320 ps) from t14b's placement: tree, global route and repair, second global route (detailed routing started)
-     - +20.9 (after repair, estimate, SS)
+     - top back end on p09's views with the input slew limit (max_transition 320 ps) from t14b's placement: tree, global route and repair, detailed route, routed fix (3 repeaters), threshold-voltage ECO; port skew 94.0 ps after balancing, so no signoff run
+     - +7.8 (ECO session, SS)
      - n/a
-     - +10.0 (after repair, estimate)
+     - -13.6 (ECO session, FF, before its last step); port skew 94.0 ps
      - 430 (second global route)
-     - not routed yet
+     - 0 (router's own count)
      - 17,340
      - n/a
      - n/a

@@ -44,7 +44,9 @@ so the top of record stays t19 on e03. The partitions' views set no slew
 limit on their inputs, and t19 leaves 903 partition input pins over the
 320 ps to which the cell behind each is characterized (design review
 I-13); the views now carry the limit, and t21, the top on p09's views with
-it, routed with none over. The top's global route still ends with overflow
+it, routed with none over and no record-pin miss, but its clock's branch
+nets to the south-edge port registers came out of detailed routing 40 to
+85 ps late, and its ECO left a port skew of 94.0 ps against 57. The top's global route still ends with overflow
 before detailed routing, which the detailed router takes up. The committed
 flow does not rebuild t19's placement, which was made before the
 class-size multicycle paths entered the top's SDC. And `make signoff` has
