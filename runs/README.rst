@@ -509,7 +509,9 @@ Records:
   with hold cells, and
   top_frozen_outline.rst the top's trials t04 to t09, t10, g50, t10e1,
   t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial, the route
-  stages t14a to t14i, the tree trials t15a and t15b and the routed fix
-  t16 to t19 (t19 the top of record).
+  stages t14a to t14i, the tree trials t15a and t15b, the routed fix
+  t16 to t19 (t19 the top of record), the top on p09's views (t20), the
+  clean checkout's own top (r1) and the top on views with the input slew
+  limit (t21).
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 
