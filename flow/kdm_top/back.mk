@@ -67,8 +67,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # violation from a global route that overflowed 326 at 25%, and on the
 # frozen outline 25% left 1,513 where 15% left 524 (t04, t09).
 export KDM_GRT_DERATE_LOW ?= 0.15
+# Lowest layer of the clock nets' global routes (grt_pre.tcl); M4 is the
+# platform's own.
+export KDM_CLK_MIN_LAYER ?= M4
 TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-	SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR KDM_GRT_DERATE_LOW
+	SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR KDM_GRT_DERATE_LOW KDM_CLK_MIN_LAYER
 
 $(BACK_KEYS)/grt.key: FORCE
 	@$(call back_key,$(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))
@@ -117,7 +120,12 @@ export KDM_GRT_CAP_MARGIN ?= 30
 # the stage rebuilds t14b's repaired block byte for byte.
 export KDM_GRT_CLOCK_SLEW ?= 0
 export KDM_GRT_MAX_WIRE ?= 0
-TOP_GRT_REPAIR_VARS = KDM_GRT_SLEW_MARGIN KDM_GRT_CAP_MARGIN KDM_GRT_CLOCK_SLEW KDM_GRT_MAX_WIRE
+# 1: the repair's changed nets are routed again incrementally in the repair's
+# session, and the block goes to detailed routing without a second global
+# route from scratch (grt_repair.tcl).
+export KDM_GRT_INCREMENTAL ?= 0
+TOP_GRT_REPAIR_VARS = KDM_GRT_SLEW_MARGIN KDM_GRT_CAP_MARGIN KDM_GRT_CLOCK_SLEW KDM_GRT_MAX_WIRE \
+	KDM_GRT_INCREMENTAL
 
 $(BACK_KEYS)/grt_repair.key: FORCE
 	@$(call back_key,$(TOP_DIR)/grt_repair.tcl $(TOP_DIR)/clock_split.tcl \
@@ -134,7 +142,13 @@ $(ROUTE_RESULTS)/4_cts.odb: $(BACK_RESULTS)/5_1_grt.odb $(BACK_KEYS)/grt_repair.
 	grep -E 'FLW-0990' $(ROUTE_LOGS)/5_0_grt_repair.log
 
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb $(BACK_KEYS)/route.key
+ifeq ($(KDM_GRT_INCREMENTAL),1)
+	cp $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/5_1_grt.odb
+	cp $(ROUTE_RESULTS)/4_cts.sdc $(ROUTE_RESULTS)/5_1_grt.sdc
+	$(ROUTE_ORFS) do-5_2_route
+else
 	$(ROUTE_ORFS) do-5_1_grt do-5_2_route
+endif
 	$(ROUTE_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
 		RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend run > /dev/null
 	grep -E 'FLW-099' $(ROUTE_LOGS)/5_2_route_mend.log

@@ -8,6 +8,15 @@
 set_global_routing_layer_adjustment M2-M5 $::env(KDM_GRT_DERATE_LOW)
 set_global_routing_layer_adjustment M6-M7 0.05
 
+# CLOCK LAYERS
+# The platform routes clock nets from M4 up. On t21 the tree's branch nets
+# to the south-edge port registers ran through the strip's centre, where
+# the global route overflows on M2, M4 and M6 (82 of its 212 overflowed
+# gcells list clock nets), and came out 40 to 85 ps late; their guides were
+# already longer than t20's (clkbuf_1_0_3: 119 against 74 um).
+# KDM_CLK_MIN_LAYER sets the lowest clock layer (flow/kdm_top/back.mk).
+set_routing_layers -clock $::env(KDM_CLK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # ORFS ends its incremental routes after repair without -allow_congestion,
 # and global_route sets the flag afresh on every call, so the stage would
 # stop on the overflow that the first route left. Every call here allows it.

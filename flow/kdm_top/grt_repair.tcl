@@ -77,12 +77,29 @@ set kdm_wire_args {}
 if { $::env(KDM_GRT_MAX_WIRE) > 0 } {
   set kdm_wire_args [list -max_wire_length $::env(KDM_GRT_MAX_WIRE)]
 }
+# INCREMENTAL ROUTE OF THE REPAIR
+# With KDM_GRT_INCREMENTAL=1 the nets that the repair and the legalizer
+# change are routed again incrementally in this session, and every other net,
+# the clock tree's among them, keeps the route that the repair was judged
+# on; the route stage then routes this block in detail without a second
+# global route. On t21 and t22 the second global route from scratch put the
+# port registers' clock 86.1 and 54.0 ps from their mean on the first route
+# to 124.5 and 99.9 ps (t21 routed: 139.6 ps), because the branch nets of
+# the tree took other, longer routes among the repair's new buffers.
+if { $::env(KDM_GRT_INCREMENTAL) } {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+}
 repair_design -slew_margin $::env(KDM_GRT_SLEW_MARGIN) -cap_margin $::env(KDM_GRT_CAP_MARGIN) \
   {*}$kdm_wire_args -verbose
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
+if { $::env(KDM_GRT_INCREMENTAL) } {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 kdm_grt_report "repaired"
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
