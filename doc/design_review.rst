@@ -460,3 +460,21 @@ it, the fix, and the run or check that covers it.
        (runs/excerpts/kdm_top_t19_partition_pin_slews.txt,
        kdm_top_t21_routed.txt); not closed: the views of record (e03)
        carry no limit and no top has been signed off on views that do
+   * - I-14
+     - The top's route stage routed the repaired block a second time from
+       scratch, and that global route lengthened the clock tree's branch
+       nets among the repair's new buffers in the strip's centre. The port
+       registers, 54.0 ps from their mean on t22's first global route,
+       read 99.9 ps on its second (t21: 86.1 to 124.5 ps, and 139.6 ps
+       routed, 94.0 ps after the threshold-voltage ECO's balancing,
+       against 57). Clock routes from M5 up (t23) read 99.7 ps, with an
+       M6 overflow of 641.
+     - serious
+     - KDM_GRT_INCREMENTAL=1: the repair's changed nets are routed again
+       incrementally in the repair's session, every other net keeps the
+       route on which the repair was judged, and the block goes to
+       detailed routing without a second global route (t24: 52.0 ps on
+       its repaired route).
+     - the port-skew report of the route stage on t21 to t24 (runs, Top
+       on the frozen outline, The clock's route); not closed: t24 has
+       not been routed to the end

@@ -477,6 +477,39 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t22
+     - kdm_top
+     - fresh placement of the committed flow on p09's views with the input slew limit: tree, first global route (setup -3.1 ps) and repair, second global route, detailed route stopped after 103 min at 96 to 194 violations; port skew 99.9 ps on the second global route
+     - +35.9 (repaired, first global route)
+     - n/a
+     - +10.0 (repaired)
+     - 386 (second global route)
+     - 96 to 194 (router, iterations 13 to 18; stopped)
+     - 17,340
+     - n/a
+     - n/a
+   * - t23
+     - kdm_top
+     - t22's placement with the clock routed from M5 up: tree, global routes and repair; stopped before detailed routing (port skew 99.7 ps on the second global route)
+     - +20.9 (repaired)
+     - n/a
+     - +10.0 (repaired)
+     - 803 (second global route; M6 641)
+     - n/a
+     - 17,340
+     - n/a
+     - n/a
+   * - t24
+     - kdm_top
+     - t22's placement and tree with the repair's nets routed incrementally (KDM_GRT_INCREMENTAL=1), no second global route; detailed route running (235 violations after 15 iterations)
+     - +35.7 (repaired, incremental route)
+     - n/a
+     - +7.3 (repaired); port skew 52.0 ps
+     - n/a
+     - 235 (router, iteration 15)
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -511,7 +544,7 @@ Records:
   t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial, the route
   stages t14a to t14i, the tree trials t15a and t15b, the routed fix
   t16 to t19 (t19 the top of record), the top on p09's views (t20), the
-  clean checkout's own top (r1) and the top on views with the input slew
-  limit (t21).
+  clean checkout's own top (r1), the top on views with the input slew
+  limit (t21) and the clock's route after the repair (t22 to t24).
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

@@ -365,6 +365,26 @@ work areas hold e03 again, and runs/signoff.csv holds e03's rows as its own
 ``--record`` run wrote them (p09's rows were taken out). p09 remains the
 partition that meets 54%, signed off alone.
 
+p09's views with the input slew limit, from the committed flow
+---------------------------------------------------------------
+
+With the work areas linked to p09's again (build/kdm_part_back to
+build/kdm_part_p09, build/kdm_part_eco to build/kdm_part_p09e) and
+``KDM_PART_HOLD_CELLS=1``, ``make part-views`` at 170b0d4 wrote the three
+Liberty views, the abstract and the GDS once more from p09's ECO'd block,
+one corner a session; all five are equal byte for byte to
+build/kdm_part_p09_views_lim, on which t21 to t24 are built. Only the view
+stage ran: p09's stitched placement and tree stage had been written again
+(equal by md5, above) after its route, so the stage files from the global
+route on were given their old order of dates by hand first. A first
+attempt, before that, started p09's global route again and was stopped in
+its pin access; it wrote nothing but the global route's log, which holds
+only that stopped run. A whole signoff run with ``--release`` on these
+work areas (``signoff run signoff/kdm_part.toml --release -j 6``,
+runs/excerpts/kdm_part_p09_release_views_lim.txt) says SIGNOFF PASS, 29
+checks passed, with p09's figures to the digit. The work areas were then
+linked to e03's again, and the views beside the placed partition are e03's.
+
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================
 
