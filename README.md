@@ -46,7 +46,14 @@ limit on their inputs, and t19 leaves 903 partition input pins over the
 I-13); the views now carry the limit, and t21, the top on p09's views with
 it, routed with none over and no record-pin miss, but its clock's branch
 nets to the south-edge port registers came out of detailed routing 40 to
-85 ps late, and its ECO left a port skew of 94.0 ps against 57. The top's global route still ends with overflow
+85 ps late, and its ECO left a port skew of 94.0 ps against 57. That
+lengthening comes from the route stage's second global route of the
+repaired block (design review I-14: on a fresh placement, t22, the port
+registers read 54.0 ps from their mean on the first global route and 99.9
+ps on the second); t24 routes the repair's changed nets incrementally
+instead (`KDM_GRT_INCREMENTAL=1`, 52.0 ps on its route), and its detailed
+route had not converged at the time of this commit (235 violations after
+15 iterations). The top's global route still ends with overflow
 before detailed routing, which the detailed router takes up. The committed
 flow does not rebuild t19's placement, which was made before the
 class-size multicycle paths entered the top's SDC. And `make signoff` has
