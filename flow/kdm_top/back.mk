@@ -70,13 +70,8 @@ export KDM_GRT_DERATE_LOW ?= 0.15
 # Lowest layer of the clock nets' global routes (grt_pre.tcl); M4 is the
 # platform's own.
 export KDM_CLK_MIN_LAYER ?= M4
-# A region of the strip (um) whose M2 to M4 the global route derates by
-# KDM_GRT_HOT_DERATE (grt_pre.tcl); empty for none.
-export KDM_GRT_HOT_REGION ?=
-export KDM_GRT_HOT_DERATE ?= 0.35
 TOP_GRT_VARS = SKIP_REPORT_METRICS MAX_ROUTING_LAYER MIN_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-	SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR KDM_GRT_DERATE_LOW KDM_CLK_MIN_LAYER \
-	KDM_GRT_HOT_REGION KDM_GRT_HOT_DERATE
+	SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR KDM_GRT_DERATE_LOW KDM_CLK_MIN_LAYER
 
 $(BACK_KEYS)/grt.key: FORCE
 	@$(call back_key,$(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))

@@ -8,20 +8,6 @@
 set_global_routing_layer_adjustment M2-M5 $::env(KDM_GRT_DERATE_LOW)
 set_global_routing_layer_adjustment M6-M7 0.05
 
-# The strip's centre, where the legs leave and the input bits converge over
-# the selector, is where the detailed route of t22 and t24 did not converge:
-# after 10 and 15 iterations all of their faults lay in x = 250 to 350 um,
-# y = 0 to 25 um, on M2, M4 and M3 (runs, Top on the frozen outline, The
-# clock's route). KDM_GRT_HOT_REGION (um, "x1 y1 x2 y2", empty for none)
-# derates M2 to M4 there by KDM_GRT_HOT_DERATE (flow/kdm_top/back.mk), so
-# that the global route takes the through traffic round it.
-if { [info exists ::env(KDM_GRT_HOT_REGION)] && [llength $::env(KDM_GRT_HOT_REGION)] == 4 } {
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $::env(KDM_GRT_HOT_REGION) -layer $layer \
-      -adjustment $::env(KDM_GRT_HOT_DERATE)
-  }
-}
-
 # CLOCK LAYERS
 # The platform routes clock nets from M4 up. On t21 the tree's branch nets
 # to the south-edge port registers ran through the strip's centre, where
