@@ -510,6 +510,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t25
+     - kdm_top
+     - t22's placement and tree with M2 to M4 derated by 35% in the strip's centre (x = 250 to 350 um, y = 0 to 25 um) and the repair routed incrementally; stopped after the first global route
+     - -70.6 (first global route)
+     - n/a
+     - -119.5 (first global route); port skew 113.8 ps
+     - 15,555 (first global route; M6 10,497)
+     - n/a
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -545,6 +556,6 @@ Records:
   stages t14a to t14i, the tree trials t15a and t15b, the routed fix
   t16 to t19 (t19 the top of record), the top on p09's views (t20), the
   clean checkout's own top (r1), the top on views with the input slew
-  limit (t21) and the clock's route after the repair (t22 to t24).
+  limit (t21) and the clock's route after the repair (t22 to t25).
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 
