@@ -521,6 +521,17 @@ and runs/signoff.csv holds the figures that signoff records.
      - 17,340
      - n/a
      - n/a
+   * - t26
+     - kdm_top
+     - as t24, with the repair's slew margin at 35% (299 repeaters in 176 nets, against 2,237 in 1,186); detailed route running
+     - +35.9 (repaired, incremental route)
+     - n/a
+     - +9.6 (repaired); port skew 54.0 ps
+     - n/a
+     - 8,480 (router, iteration 2)
+     - 17,340
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -556,6 +567,6 @@ Records:
   stages t14a to t14i, the tree trials t15a and t15b, the routed fix
   t16 to t19 (t19 the top of record), the top on p09's views (t20), the
   clean checkout's own top (r1), the top on views with the input slew
-  limit (t21) and the clock's route after the repair (t22 to t25).
+  limit (t21) and the clock's route after the repair (t22 to t26).
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 
