@@ -501,12 +501,12 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t24
      - kdm_top
-     - t22's placement and tree with the repair's nets routed incrementally (KDM_GRT_INCREMENTAL=1), no second global route; detailed route running (235 violations after 15 iterations)
+     - t22's placement and tree with the repair's nets routed incrementally (KDM_GRT_INCREMENTAL=1), no second global route; detailed route running (91 violations after 22 iterations)
      - +35.7 (repaired, incremental route)
      - n/a
      - +7.3 (repaired); port skew 52.0 ps
      - n/a
-     - 235 (router, iteration 15)
+     - 91 (router, iteration 22)
      - 17,340
      - n/a
      - n/a
@@ -528,7 +528,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
      - +9.6 (repaired); port skew 54.0 ps
      - n/a
-     - 8,480 (router, iteration 2)
+     - 398 (router, iteration 5)
      - 17,340
      - n/a
      - n/a

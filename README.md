@@ -51,9 +51,12 @@ lengthening comes from the route stage's second global route of the
 repaired block (design review I-14: on a fresh placement, t22, the port
 registers read 54.0 ps from their mean on the first global route and 99.9
 ps on the second); t24 routes the repair's changed nets incrementally
-instead (`KDM_GRT_INCREMENTAL=1`, 52.0 ps on its route), and its detailed
-route had not converged at the time of this commit (235 violations after
-15 iterations). The top's global route still ends with overflow
+instead (`KDM_GRT_INCREMENTAL=1`, 52.0 ps on its route), but its
+detailed route converges slowly in the strip's centre (91 violations after
+22 iterations). t26 does the same with the repair's slew margin at 35%
+instead of 50% (299 repeaters against 2,237; port skew 54.0 ps, setup +35.9
+ps on its route) and was in detailed routing at the time of this commit
+(398 violations after 5 iterations). The top's global route still ends with overflow
 before detailed routing, which the detailed router takes up. The committed
 flow does not rebuild t19's placement, which was made before the
 class-size multicycle paths entered the top's SDC. And `make signoff` has
