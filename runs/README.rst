@@ -528,7 +528,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
      - +9.6 (repaired); port skew 54.0 ps
      - n/a
-     - 398 (router, iteration 5)
+     - 65 (router, iteration 9)
      - 17,340
      - n/a
      - n/a
