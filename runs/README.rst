@@ -528,7 +528,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
      - +9.6 (repaired); port skew 54.0 ps
      - n/a
-     - 65 (router, iteration 9)
+     - 64 (router, iteration 10)
      - 17,340
      - n/a
      - n/a

@@ -56,7 +56,7 @@ detailed route converges slowly in the strip's centre (91 violations after
 22 iterations). t26 does the same with the repair's slew margin at 35%
 instead of 50% (299 repeaters against 2,237; port skew 54.0 ps, setup +35.9
 ps on its route) and was in detailed routing at the time of this commit
-(65 violations after 9 iterations). The top's global route still ends with overflow
+(64 violations after 10 iterations, all in the strip's centre). The top's global route still ends with overflow
 before detailed routing, which the detailed router takes up. The committed
 flow does not rebuild t19's placement, which was made before the
 class-size multicycle paths entered the top's SDC. And `make signoff` has
