@@ -56,6 +56,7 @@
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+12",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=table_cut +verilator+rand+reset+2 +verilator+seed+15",
       "+test=drain",
       "+test=extremes",
       "+test=random +seed=1",

@@ -478,3 +478,23 @@ it, the fix, and the run or check that covers it.
      - the port-skew report of the route stage on t21 to t24 (runs, Top
        on the frozen outline, The clock's route); not closed: t24 has
        not been routed to the end
+   * - I-15
+     - A TABLE write cut by core_rst_n and reg_rst_n together was written
+       in some partitions and not in others. The staging controller holds
+       the cfg pulse until a cycle with no record at its input, so one
+       partition can perform the write a cycle after the other seven. The
+       partition reset reaches all eight in one cycle and cleared the
+       pending write in that one, and with reg_rst_n the reg_clk side
+       dropped the request, so nothing wrote it again.
+     - serious
+     - A table write still pending when the partition's reset asserts is
+       performed in the reset's first cycle (kdm_staging_ctrl), so every
+       partition or none performs it. The table read for a read request
+       is not performed, as before, and a core reset alone repeats the
+       transfer after the reset.
+     - bench run +test=table_cut: both resets at their minimum lengths,
+       falling in each core_clk cycle of a table write under a full-rate
+       source, and the entry read from all eight partitions after each
+       cut. It fails on the frozen staging controller at the tenth cut
+       (TABLE[3][49] old, TABLE[0][49] new) and passes on the mended one
+       (tb/README.rst)

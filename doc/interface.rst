@@ -350,7 +350,8 @@ transfer while the logic behind it is in reset.
        on.
    * - both
      - Both of the above. A transfer in flight may or may not be performed
-       (order free). A transfer that begins while the core logic is still in
+       (order free), and a table write is performed in all eight partitions
+       or in none. A transfer that begins while the core logic is still in
        reset is performed after it leaves reset.
 
 core_rst_n must be held low for at least 8 core_clk cycles and reg_rst_n for at

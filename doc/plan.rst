@@ -492,7 +492,11 @@ of priority:
 #. a staging read for a lane.
 
 A register-port access waits for a table cycle that the datapath does not use
-and is performed within 3 cycles of its cfg_write or cfg_read pulse.
+and is performed within 3 cycles of its cfg_write or cfg_read pulse. A record
+can therefore hold a table write back by a cycle in one partition while the
+other seven perform it. A table write still waiting when the partition's reset
+asserts is performed in the reset's first cycle, so that every partition or
+none performs it.
 
 The read arbiter issues one row read per cycle for the whole partition. It
 takes the lowest lane whose input register is free and whose queue holds a
@@ -1262,6 +1266,10 @@ table's counts. Every run starts with both resets at their minimum lengths.
        mid-traffic, during a stall and (core) during a drain, an access in the
        first cycle after each reset, and each reset asserted in each cycle of
        a register transfer
+   * - bench run +test=table_cut
+     - a table write cut by both resets at their minimum lengths, falling in
+       each core_clk cycle of the transfer under a full-rate source, with the
+       entry read back from all eight partitions after each cut
    * - bench run +test=drain
      - streams with every word count modulo 5, three to six groups, one
        drained with in_valid held high, and RUN set again during a drain

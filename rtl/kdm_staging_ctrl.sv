@@ -76,10 +76,19 @@ module kdm_staging_ctrl #(
   assign table_record_access = record_valid;
   assign table_cfg_access = cfg_pending & ~record_valid;
 
+  // A table write still pending when the partition's reset asserts is
+  // performed in the reset's first cycle. The eight partitions take the reset
+  // in one cycle, but a record can hold a write back by a cycle in one of them,
+  // so dropping the pending write would leave the entry old in that partition
+  // and new in the others.
+  logic table_cfg_flush;
+
+  assign table_cfg_flush = cfg_pending & cfg_pending_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_enable <= 1'b0;
-      table_write <= 1'b0;
+      table_enable <= table_cfg_flush;
+      table_write <= table_cfg_flush;
       table_issued_record <= 1'b0;
       table_issued_cfg_read <= 1'b0;
       table_return_record <= 1'b0;
@@ -95,9 +104,9 @@ module kdm_staging_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (table_record_access) begin
+    if (table_record_access && rst_n) begin
       table_address <= record_data[182:177];
-    end else if (table_cfg_access) begin
+    end else if (cfg_pending) begin
       table_address <= cfg_address;
     end
   end

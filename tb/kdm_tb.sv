@@ -1663,6 +1663,66 @@ module kdm_tb;
     drain_run();
   endtask
 
+  // Both resets at their minimum lengths fall together in each core cycle of a TABLE write,
+  // with a record entering some partition in every cycle. A partition can perform the
+  // write a cycle after the others, so every partition's entry is read back after each cut.
+  task automatic test_table_cut();
+    int transfer_core;
+    int transfer_reg;
+    int id;
+    int c;
+    int reads [8];
+    logic [27:0] old_word;
+    logic [27:0] word;
+    logic [31:0] data;
+
+    load_config(default_config, 32'h0);
+    restrict_source();
+    measure_transfer(transfer_core, transfer_reg);
+
+    for (int n = 0; n <= transfer_core + 3; n++) begin
+      c = 40 + n % 24;
+      old_word = reference_config.table_word[c];
+      word = random_counts(1'b1);
+      while (word == old_word)
+        word = random_counts(1'b1);
+      set_source(SOURCE_FULL, -1);
+      start_run();
+      core_wait(150 + 5 * (n % 8));
+      reg_issue(1'b1, table_address(n % 8, c), {4'h0, word}, 1'b0, id);
+      reg_wait_started(id);
+      core_wait(n);
+      core_reset_hold = CORE_RESET_CYCLES;
+      reg_reset_hold = REG_RESET_CYCLES;
+      for (int p = 0; p < 8; p++)
+        reg_issue(1'b0, table_address(p, c), '0, 1'b0, reads[p]);
+      reg_wait(reads[7]);
+
+      data = reg_result[reads[0]];
+      for (int p = 1; p < 8; p++)
+        if (reg_result[reads[p]] !== data)
+          fail($sformatf("TABLE write cut by both resets at cycle %0d: TABLE[%0d][%0d] reads %08h, TABLE[0][%0d] %08h",
+                         n, p, c, reg_result[reads[p]], c, data));
+      if (!reg_abandoned[id] || reg_late_ack[id]) begin
+        if (data !== {4'h0, word})
+          fail($sformatf("acknowledged TABLE write cut by both resets at cycle %0d reads %08h", n, data));
+      end else if (data !== {4'h0, word} && data !== {4'h0, old_word}) begin
+        fail($sformatf("TABLE write cut by both resets at cycle %0d left %08h", n, data));
+      end
+      reference_config.table_word[c] = data[27:0];
+      wait_core_out_of_reset();
+      check_after_core_reset("table write cut by both resets");
+    end
+
+    // three groups through the entries written above
+    queue_class_blocks(40, 24, 3 * GROUP_BLOCKS);
+    source_u_mode = U_LIST;
+    set_source(SOURCE_FULL, 3 * GROUP_WORDS + 3);
+    start_run();
+    wait_source_done();
+    drain_run();
+  endtask
+
   task automatic test_drain();
     // word counts with every remainder modulo 5, at least three groups each
     int words [7] = '{200, 241, 162, 403, 244, 400, 0};
@@ -2003,6 +2063,7 @@ module kdm_tb;
       "core_reset":  test_core_reset();
       "reg_reset":   test_reg_reset();
       "both_resets": test_both_resets();
+      "table_cut":   test_table_cut();
       "drain":       test_drain();
       "extremes":    test_extremes();
       "random":      test_random();

@@ -112,11 +112,15 @@ are the first pass's (scripts of da094f1, figures of 6307aac).
 
 ## RTL freeze
 
-The RTL was frozen at commit ea42a0f. Since then one change has landed,
-with its reason: commit 44099b4 draws the partitions' scan chain links in
+The RTL was frozen at commit ea42a0f. Since then two changes have landed,
+with their reasons. Commit 44099b4 draws the partitions' scan chain links in
 kdm_top's RTL, so that the equivalence check compares every partition pin
-(design review I-6). It changes no function in either mode; the bench
-passes all its runs on it. The frozen outline is the partition's
+(design review I-6); it changes no function in either mode. The staging
+controller now performs a table write still pending at the partition's
+reset in the reset's first cycle, because a write cut by both resets was
+otherwise written in some partitions and not in others (design review I-15,
+bench run table_cut, which fails on the frozen controller). The bench
+passes all its twelve runs on the RTL of this change. The frozen outline is the partition's
 83.808 x 328.32 um and the die's 709.344 x 354.672 um (derivation in
 `doc/plan.rst`, section Frozen outline), and both levels are now built on it.
 
@@ -127,7 +131,7 @@ Closed:
 - The specification, the bit-exact model and its checks of the review's
   arithmetic findings, the exhaustive check of the lane's reduced-width
   arithmetic.
-- The RTL of both levels and its self-checking testbench (eleven runs).
+- The RTL of both levels and its self-checking testbench (twelve runs).
   Coverage passes (100% of lines and branches in kdm_part, 99.7% and 99.0%
   in kdm_top). Mutants: kdm_top 30 of 30 and 20 of 20; kdm_part passes its
   bars with four survivors, each argued equivalent in `tb/README.rst`.
