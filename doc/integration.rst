@@ -172,9 +172,11 @@ Clocks and resets
 
 core_rst_n and reg_rst_n are asynchronous, active low, and synchronized inside
 the block on both edges, each in its own domain. They need no sequencing
-against each other, and each may be asserted alone. The clocks must run during
-reset, and the minimum lengths are given in the interface specification
-(section Resets). In func, test_mode and scan_en are held at 0.
+against each other, and each may be asserted alone. Both clocks must run at
+all times, in reset and out of it, because the register handshake recovers
+from a reset of one side only while the other side's clock runs. The minimum
+lengths are given in the interface specification (section Resets). In func,
+test_mode and scan_en are held at 0.
 
 
 Scan

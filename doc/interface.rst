@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      - south, centre
-     - 875 MHz
+     - 875 MHz in func. Other frequencies are not supported.
    * - core_rst_n
      - in
      - 1
@@ -62,7 +62,8 @@ Top-level ports
      - in
      - 1
      - west
-     - 200 MHz, asynchronous to core_clk
+     - 200 MHz in func, at any phase to core_clk. Other frequencies are not
+       supported.
    * - reg_rst_n
      - in
      - 1
@@ -131,6 +132,9 @@ both high. The source may raise or drop in_valid in any cycle, and in_data
 matters only in a cycle in which a word is accepted. in_ready is low while
 CONTROL.RUN = 0, during a drain, while the core logic is in reset, while the
 staging is full and while a class-size write waits to be performed.
+Otherwise in_ready is high. It is a register, so it follows these conditions a
+cycle or two late. After a RUN = 1 write while STATUS.IDLE = 1 it rises before
+the write's reg_ack.
 
 The accepted words form one bit stream. Stream bit b is carried by accepted
 word w = b div 128 at in_data[b mod 128], and stream bit 0 is in_data[0] of the
@@ -180,8 +184,9 @@ Start-up example
 ----------------
 
 After reset RUN is set and the source runs at full rate. Step 0 is taken once
-the 64 records of group 0 (80 words) have been sent to the partitions at least
-40 cycles earlier. With no stall after that, the outputs are:
+the last record of group 0 (from the first 80 words) was in the record
+register in cycle y - 40 or earlier, where y is the cycle in which the step
+register takes the step. With no stall after that, the outputs are:
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +251,9 @@ Protocol
   transfers can follow back to back, and a master that leaves reg_req high with
   the same fields repeats the transfer.
 * While both clocks run and neither domain is in reset, reg_ack comes within 32
-  reg_clk cycles of the cycle in which the transfer began.
+  reg_clk cycles of the cycle in which the transfer began. For a transfer in
+  flight at a reset or begun during one, the 32 reg_clk cycles count from the
+  rise of the later reset pin.
 
 The core side acknowledges a write only after it has been performed, for a
 table write in the table macros of all eight partitions.
@@ -286,7 +293,8 @@ unmapped addresses read 0 and ignore writes.
      - RW
      - [6:0] n0, [13:7] n1, [20:14] n2, [27:21] n3, no reset
 
-* RUN reads back the value last written. Clearing it starts a drain.
+* RUN reads back the value last written. Clearing it starts a drain. Writing
+  RUN = 0 while RUN = 0 and STATUS.IDLE = 1 changes nothing.
 * IDLE is 1 when the matcher is neither running nor draining. DRAINING is 1
   from the cycle in which RUN is cleared until the clear pulse at the end of
   the drain has ended.
@@ -339,8 +347,11 @@ transfer while the logic behind it is in reset.
        CONTROL.RUN returns to 0 (STATUS.IDLE = 1), so in_ready stays low after
        the reset until RUN is written. Class sizes and tables are kept. A
        register transfer in flight is performed (again) 15 core_clk cycles
-       after the core logic leaves reset and is then acknowledged. A CONTROL
-       write in flight therefore takes effect after the reset.
+       after the core logic leaves reset and then acknowledged, unless the
+       reg_clk side took the core side's acknowledge before the reset cleared
+       it. Its reg_ack then comes less than 4 reg_clk cycles after core_rst_n
+       falls, and it is not performed again, so a CONTROL write has no effect
+       after the reset and a read returns the value from before it.
    * - reg_rst_n alone
      - The reg_clk side returns to idle, reg_ack and reg_rdata stay low, and
        reg_req is ignored while it is in reset. A transfer in flight gets no
@@ -402,7 +413,9 @@ Requests that meet on one resource
        old one, so which pad blocks see which value is not specified (order
        free). Every block sent after reg_ack uses the new value.
    * - register request in flight when core_rst_n asserts
-     - Performed (again) after the core logic leaves reset, then acknowledged.
+     - Performed (again) after the core logic leaves reset, then acknowledged,
+       unless the reg_clk side took its acknowledge before the reset cleared
+       it (see Resets).
    * - register request in flight when reg_rst_n asserts
      - No reg_ack. Performed or not (order free).
    * - in_valid during reset or a drain

@@ -607,8 +607,9 @@ Step rule
 
 The scheduler takes a step in each cycle except
 
-* at a start step T(g), unless all 64 records of group g left the record
-  register at least W = 40 cycles earlier, and
+* at a start step T(g), unless the last record of group g was in the record
+  register in cycle y - W or earlier (W = 40), where y is the cycle in which
+  the step register takes the step, and
 * when no block is active and no group can start.
 
 During a drain it keeps stepping until all started blocks have emitted their
