@@ -56,20 +56,14 @@ PART_CTS_VARS = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST HOLD_SLACK_MARGIN KDM_PART_H
 
 # HOLD CELLS
 # The platform's list of cells not to use bars every name with xp in it,
-# and with them the delay cells HB1xp67 to HB4xp67, so hold was repaired
-# with BUFx2: 9,021 hold buffers (670.4 um2) in e03, whose routed
-# utilization is 54.43% against 54%. With KDM_PART_HOLD_CELLS=1 the back
-# end bars the other xp cells by name and frees the HB cells. At the tree
-# stage of p08's placement (trial h6, 10 ps margin) hold was repaired with
-# 4,773 HB4xp67 (487.1 um2) to +9.8 ps at FF, and utilization came to
-# 53.5% against p08's 54.05%. p09, routed from h6's tree stage with the
-# setting, signs off at 53.7%, but the top built on its views (t20) missed
-# setup by 91 ps at the partitions' record pins and kept 5 slew misses, so
-# the partition of record stays e03 and the setting is off by default
-# (runs/partition_frozen_outline.rst, p09; runs/top_frozen_outline.rst,
-# t20). The synthesis and placement of the partition keep the platform's
+# and with them the delay cells HB1xp67 to HB4xp67. Hold repaired with
+# BUFx2 took 9,021 buffers (670.4 um2) in e03, whose routed utilization is
+# 54.43% against 54%. With KDM_PART_HOLD_CELLS=1 the back end bars the
+# other xp cells by name and frees the HB cells: p09 repaired hold with
+# 5,604 HB4xp67 and routed to 53.7% (runs/partition_frozen_outline.rst,
+# p09). The synthesis and placement of the partition keep the platform's
 # list.
-KDM_PART_HOLD_CELLS ?= 0
+KDM_PART_HOLD_CELLS ?= 1
 ifeq ($(KDM_PART_HOLD_CELLS),1)
 ORFS_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
 	NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

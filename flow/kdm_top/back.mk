@@ -86,12 +86,13 @@ top-grt: $(BACK_RESULTS)/5_1_grt.odb
 export ADDITIONAL_GDS = $(KDM_PART_VIEWS)/kdm_part.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# REPAIR ON THE FIRST ROUTE AND SECOND ROUTE
+# REPAIR ON THE FIRST ROUTE
 # The top is repaired on the parasitics of its first global route
-# (grt_repair.tcl) in a work area of its own, and routed again there from
-# the global route, with the same ten rounds, so that the route which the
-# repair saw is the route that the block gets. What the detailed router
-# leaves is mended (eco_route_mend.tcl), and the final report is ORFS's own.
+# (grt_repair.tcl) in a work area of its own, and the nets that the repair
+# changed are routed again incrementally (KDM_GRT_INCREMENTAL below), so
+# that the route which the repair saw is the route that the block gets.
+# What the detailed router leaves is mended (eco_route_mend.tcl), and the
+# final report is ORFS's own.
 #
 # Before, the routed top was repaired on its extracted parasitics and routed
 # again with 30 rounds (t10e1): the new route undid much of the repair
@@ -105,8 +106,13 @@ ROUTE_LOGS = $(ROUTE_WORK)/logs/$(PLATFORM)/kdm_top/base
 ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ROUTE_WORK)
 
 # Slew and capacitance margins of the repair on the first global route, in
-# percent of the limits (grt_repair.tcl).
-export KDM_GRT_SLEW_MARGIN ?= 50
+# percent of the limits (grt_repair.tcl). The slew margin was 50% while the
+# repaired block was routed again from scratch, where far loads of the
+# strip's long nets saw up to 1.45 times the estimate (t11r). With the
+# incremental route below the nets that the repair leaves keep the route it
+# saw, and 35% still covers that factor (320 ps x 0.65 x 1.45 = 302 ps) with
+# 299 repeaters against 2,237 at 50% (t26).
+export KDM_GRT_SLEW_MARGIN ?= 35
 export KDM_GRT_CAP_MARGIN ?= 30
 # Clock leaves whose slowest pin reads over this many ps at SS on the first
 # global route are split in two (clock_split.tcl); 0 splits none.
@@ -120,10 +126,12 @@ export KDM_GRT_CAP_MARGIN ?= 30
 # the stage rebuilds t14b's repaired block byte for byte.
 export KDM_GRT_CLOCK_SLEW ?= 0
 export KDM_GRT_MAX_WIRE ?= 0
-# 1: the repair's changed nets are routed again incrementally in the repair's
+# The repair's changed nets are routed again incrementally in the repair's
 # session, and the block goes to detailed routing without a second global
-# route from scratch (grt_repair.tcl).
-export KDM_GRT_INCREMENTAL ?= 0
+# route from scratch (grt_repair.tcl). The second route lengthened the
+# tree's branch nets to the port registers: 54.0 ps of port skew on t22's
+# first route, 99.9 ps on its second; 52.0 ps on t24's incremental route.
+export KDM_GRT_INCREMENTAL ?= 1
 TOP_GRT_REPAIR_VARS = KDM_GRT_SLEW_MARGIN KDM_GRT_CAP_MARGIN KDM_GRT_CLOCK_SLEW KDM_GRT_MAX_WIRE \
 	KDM_GRT_INCREMENTAL
 
