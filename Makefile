@@ -131,7 +131,7 @@ views: top-gds
 # project's own checks. Each runs even when one before it has failed, and
 # the last line counts the failures.
 SIGNOFF_STEPS = signoff-part top-bumps signoff-top withdrawn-check-final routed-floorplan-check vt-share ir-sum \
-	flat-timing view-check top-view-check fault-coverage scan-shift-part scan-shift-top four-state mcp-proof own-negative
+	flat-timing view-check top-view-check port-skew fault-coverage scan-shift-part scan-shift-top four-state mcp-proof own-negative
 .PHONY: signoff-part signoff-top top-bumps own-negative $(SIGNOFF_STEPS)
 
 signoff: views
@@ -158,7 +158,7 @@ signoff-top:
 # Each own check is seen to fail on a bad input.
 own-negative: scan-shift-part-broken scan-shift-selftest four-state-selftest own-checks-selftest \
 	flat-timing-negative view-check-negative scan-description-selftest fault-coverage-selftest mcp-proof-negative \
-	top-view-check-negative
+	top-view-check-negative port-skew-negative
 
 clean:
 	rm -rf build/*

@@ -1,12 +1,13 @@
-=============================================================
-Flat timing, SLVT share, IR-drop sum and routed floorplan
-=============================================================
+====================================================================
+Flat timing, SLVT share, IR-drop sum, routed floorplan and port skew
+====================================================================
 
-Four targets of the specification are not measured by the sign-off command,
-or only one level at a time: timing across the partition boundary, the share
-of SLVT cells, the static IR drop of both levels together, and the routed
-partition's utilization with the channel width at the top. We check them with
-our own scripts on the routed levels. The make targets are in
+Five targets of the specification are not measured by the sign-off command,
+or only one level at a time or against a wider bar: timing across the
+partition boundary, the share of SLVT cells, the static IR drop of both
+levels together, the routed partition's utilization with the channel width
+at the top, and the port registers' clock skew. We check them with our own
+scripts on the routed levels. The make targets are in
 flow/signoff_checks.mk, and every log goes under build/checks/.
 
 .. list-table::
@@ -32,6 +33,11 @@ flow/signoff_checks.mk, and every log goes under build/checks/.
      - ``make routed-floorplan-check`` (scripts/check_floorplan.py)
      - the routed partition is over 54%, or a channel between neighbouring
        partitions is wider than 12 um
+   * - Port registers within 30 ps of their mean clock arrival at each
+       corner, both levels
+     - ``make port-skew`` (scripts/port_skew_check.tcl in openroad)
+     - a port register of core_clk at either level is more than 30 ps from
+       the mean arrival of that level's port registers at SS, TT or FF
 
 A check that cannot run fails: a missing file, an unread line of a netlist or
 report, or a tool error gives a non-zero exit.
@@ -128,6 +134,25 @@ outline is fixed. The script also prints, as a note, the cells without taps
 over the core less the macros (43.3% on the placed partition).
 
 
+Port-register skew
+==================
+
+The plan holds the port registers of each level within 30 ps of their mean
+clock arrival at every corner, which is tighter than the sign-off command's
+clock check (5% of the period, 57 ps). One openroad session reads one level
+at one corner: the corner's cell and SRAM libraries (and at the top the
+partition's view of the same corner), the final database, the level's
+6_final.spef and the func SDC with propagated clocks. A clock net without
+parasitics fails the run. The port registers are the endpoints in the
+fanout of every input and the startpoints in the fanin of every output,
+with scan_en and test_mode held at 0 and the scan ports left out; at the
+top the asynchronous reset pins are left out too, since their paths are
+bounded without clock latency. In the partition core_rst_n is a
+synchronous input under the port budget, so the registers it resets count.
+The arrival is the late rising arrival with the SDC's derates, and the
+deviation is taken from the mean of the same registers.
+
+
 Negative cases
 ==============
 
@@ -160,10 +185,19 @@ Negative cases
    * - check_floorplan.py
      - tests/cases/floorplan_routed_part.def, a routed partition with fill and
        decap cells, fails at 58.1% against 54%.
+   * - port_skew_check.tcl
+     - Small databases built from the kit's LEF: the port registers found,
+       a register clocked late fails, and an unannotated clock net, a
+       missing file, an unknown level and a design without port registers
+       fail; a small top leaves the partition pin and the reset
+       synchronizer out.
 
 ``make flat-timing-negative`` runs the routed design at SS in func mode with
 tests/cases/flat_timing_tight.sdc, the func SDC with 600 ps more setup
 uncertainty. It passes only if the script fails on setup.
+``make port-skew-negative`` runs the routed partition at SS with the limit
+at 1 ps, and passes only if the script measures port registers and fails
+on the limit.
 
 
 Runs

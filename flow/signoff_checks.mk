@@ -8,7 +8,7 @@ CHECK_SIGNOFF ?= build/signoff
 
 .PHONY: flat-timing flat-timing-negative view-check view-check-SS view-check-FF view-check-negative vt-share \
 	ir-sum routed-floorplan-check own-checks-selftest top-view-check top-view-check-SS top-view-check-FF \
-	top-view-check-negative
+	top-view-check-negative port-skew port-skew-negative
 
 # LIBRARIES
 # The flow's slow and fast cell lists, with the SRAM views, which exist at
@@ -17,6 +17,7 @@ check_platform_list = $(shell $(MAKE) -s --no-print-directory -f $(CHECK_FLOW_HO
 	FLOW_HOME=$(CHECK_FLOW_HOME) DESIGN_CONFIG=flow/kdm_part/config.mk print-$(1) | sed 's/^$(1): //')
 CHECK_SRAM_LIBS = build/platform/asap7/lib/NLDM/fakeram7_128x64.lib build/platform/asap7/lib/NLDM/fakeram7_64x28.lib
 CHECK_LIBS_SS = $(call check_platform_list,WC_NLDM_LIB_FILES) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_TT = $(call check_platform_list,TC_NLDM_LIB_FILES) $(CHECK_SRAM_LIBS)
 CHECK_LIBS_FF = $(call check_platform_list,BC_NLDM_LIB_FILES) $(CHECK_SRAM_LIBS)
 
 # FLAT TIMING
@@ -111,6 +112,48 @@ top-view-check-negative:
 	$(call top_view_check,FF,$(TOP_VIEW_CHECK_VIEWS)/kdm_top_slow.lib,negative) > $(TOP_VIEW_CHECK_OUT)/negative.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) top_view_check' $(TOP_VIEW_CHECK_OUT)/negative.log; test $$status -eq 1
 
+# PORT SKEW
+# The port registers of core_clk against their own mean clock arrival, on
+# each level's final database and extraction, one openroad session per level
+# and corner. The top reads the partition's view of the same corner.
+PORT_SKEW_LEVELS = kdm_part kdm_top
+PORT_SKEW_CORNERS = SS TT FF
+PORT_SKEW_RUNS = $(foreach level,$(PORT_SKEW_LEVELS),$(foreach corner,$(PORT_SKEW_CORNERS),port-skew-$(level)-$(corner)))
+PORT_SKEW_OUT = $(CHECK_OUT)/port_skew
+PORT_SKEW_FINAL_kdm_part = $(CHECK_PART_FINAL)
+PORT_SKEW_FINAL_kdm_top = $(CHECK_TOP_FINAL)
+PORT_SKEW_VIEW_SS = slow
+PORT_SKEW_VIEW_TT = typ
+PORT_SKEW_VIEW_FF = fast
+PORT_SKEW_LIBS_kdm_part = $(CHECK_LIBS_$(1))
+PORT_SKEW_LIBS_kdm_top = $(CHECK_LIBS_$(1)) $(CHECK_PART_FINAL)/kdm_part_$(PORT_SKEW_VIEW_$(1)).lib
+.PHONY: $(PORT_SKEW_RUNS)
+
+port_skew_word = $(word $(1),$(subst -, ,$*))
+port_skew_session = set -o pipefail; mkdir -p $(PORT_SKEW_OUT); \
+	KDM_SKEW_LEVEL=$(1) KDM_SKEW_CORNER=$(2) KDM_SKEW_ODB=$(PORT_SKEW_FINAL_$(1))/6_final.odb \
+	KDM_SKEW_SPEF=$(PORT_SKEW_FINAL_$(1))/6_final.spef KDM_SKEW_SDC=constraints/$(1).func.sdc \
+	KDM_SKEW_LIBS="$(call PORT_SKEW_LIBS_$(1),$(2))" KDM_SKEW_OUT=$(PORT_SKEW_OUT)/$(3).txt $(4) \
+	nice -n 10 openroad -exit -no_init -threads 4 scripts/port_skew_check.tcl
+
+$(PORT_SKEW_RUNS): port-skew-%:
+	$(call port_skew_session,$(call port_skew_word,1),$(call port_skew_word,2),$*) 2>&1 \
+		| tee $(PORT_SKEW_OUT)/$*.log | grep -E '^(PORT_SKEW|port_skew:|Error)'
+
+port-skew:
+	status=0; for run in $(PORT_SKEW_RUNS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || status=1; \
+	done; grep -h '^PORT_SKEW' $(foreach run,$(PORT_SKEW_RUNS),$(PORT_SKEW_OUT)/$(run:port-skew-%=%).log); \
+	exit $$status
+
+# The routed partition at SS against a limit of 1 ps, which its tree cannot
+# meet. The target passes only if the check measures the registers and
+# fails on the limit, not on a missing input.
+port-skew-negative:
+	$(call port_skew_session,kdm_part,SS,negative,KDM_SKEW_LIMIT=1) > $(PORT_SKEW_OUT)/negative.log 2>&1; \
+		status=$$?; grep '^PORT_SKEW' $(PORT_SKEW_OUT)/negative.log; \
+		test $$status -eq 1 && grep -qE '^PORT_SKEW .* registers=[1-9][0-9]* .* limit_ps=1 FAIL$$' $(PORT_SKEW_OUT)/negative.log
+
 # SLVT SHARE
 vt-share:
 	set -o pipefail; mkdir -p $(CHECK_OUT); \
@@ -142,4 +185,4 @@ routed-floorplan-check:
 # which it must pass.
 own-checks-selftest:
 	$(PYTHON) -m pytest -q tests/scripts/test_flat_timing.py tests/scripts/test_vt_share.py \
-		tests/scripts/test_ir_sum.py tests/scripts/test_check_floorplan.py
+		tests/scripts/test_ir_sum.py tests/scripts/test_check_floorplan.py tests/scripts/test_port_skew.py

@@ -17,11 +17,11 @@ estimate_parasitics -placement
 
 # PORT REGISTERS
 # The tree builder balances all sinks of core_clk together, and on t10 the
-# registers on port paths spread 80.7 ps from their mean at SS in sign-off
-# (the specification allows 5% of the period, 57 ps). They are balanced here,
-# on the placement estimates from which the first route starts, to 25 ps
-# (port_skew.tcl); the routed top's ECO (eco.tcl) balances them again on
-# its extraction. A tree of their own behind one buffer at the clock pin
+# registers on port paths spread 80.7 ps from their mean at SS in sign-off.
+# The plan holds them within 30 ps and the sign-off command within 57 ps.
+# They are balanced here, on the placement estimates from which the first
+# route starts, to 25 ps (port_skew.tcl); the routed top's ECO (eco.tcl)
+# balances them again on its extraction. A tree of their own behind one buffer at the clock pin
 # (t12, t13) spread as widely after the route and took twice the hold
 # buffers (runs, Top on the frozen outline).
 source [file join [file dirname [file normalize [info script]]] port_skew.tcl]

@@ -1,7 +1,8 @@
 # PORT REGISTER BALANCE
 # Sourced after the clock tree (cts_post.tcl) and by the top's ECO (eco.tcl).
-# The specification bounds the clock arrival at every register on a port path to 5% of the period from their
-# mean. On t10 the two halves of the tree differ along the south edge: the
+# The plan holds the clock arrival at every register on a port path within
+# 30 ps of their mean at each corner (make port-skew); the sign-off command's
+# bar is 5% of the period, 57 ps. On t10 the two halves of the tree differ along the south edge: the
 # branch that serves x = 200 to 345 um leaves the root westward to x = 186 um
 # and comes back, and its leaves give 695 to 727 ps at SS, while the branch
 # of x = 400 to 480 um gives 580 to 605 ps, against a mean of 656 ps (our

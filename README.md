@@ -249,6 +249,7 @@ with pytest and numpy.
 | `make own-negative` | every own check against its bad inputs |
 | `make view-check` | the partition's Liberty views against flat timing of the routed top, per port group at SS and FF |
 | `make top-view-check` | the top's Liberty views against flat timing of the top with its eight partitions, port by port at SS and FF |
+| `make port-skew` | the port registers of each level against 30 ps from their mean clock arrival at SS, TT and FF (`scripts/port_skew_check.tcl`) |
 | `make mcp-proof` | proves the top SDC's two-cycle class-size paths on the configuration block (SymbiYosys) |
 | `make fault-coverage` | the partition's stuck-at coverage under full scan from our own fault simulator (`tools/faultsim`) |
 | `make scan-description` | each level's scan chains by instance, for a test tool, into `build/handoff/` |
