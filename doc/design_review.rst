@@ -498,3 +498,20 @@ it, the fix, and the run or check that covers it.
        cut. It fails on the frozen staging controller at the tenth cut
        (TABLE[3][49] old, TABLE[0][49] new) and passes on the mended one
        (tb/README.rst)
+   * - I-16
+     - The plan holds the port registers of both levels within 30 ps of
+       their mean clock arrival at each corner. The sign-off command's
+       clock check allows 5% of the period (57 ps), and the README and the
+       top's flow gave 57 ps as the target. No check held either level to
+       30 ps, and the partition's figure was not recorded. The top of
+       record t19 reads 50.4, 49.0 and 50.7 ps at SS, TT and FF
+       (signoff), and t26 54.0 ps on its repaired route.
+     - serious
+     - An own check, ``make port-skew`` (scripts/port_skew_check.tcl),
+       measures every port register of core_clk at each level and corner
+       against 30 ps and is a step of ``make signoff``; the flow's
+       comments give the plan's figure.
+     - p10, the partition on the current RTL, before its ECO: 20.7, 14.9
+       and 13.3 ps at SS, TT and FF (442 registers), within 30 ps. The top
+       is not measured on the current RTL; its last figures (t19, t26) are
+       over 30 ps, listed as pending (own:port-skew-kdm_top): not closed

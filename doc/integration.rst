@@ -242,12 +242,12 @@ t19 with e03 unless named.
 Status
 ======
 
-kdm_part (e03) and kdm_top (t19) are signed off: the whole signoff run of
-each says SIGNOFF PASS (kdm_top: 29 checks, setup +12.9 ps at SS, hold
-+1.8 ps at FF, port skew within 57 ps, no slew pin; the clock pin slew of
-one sink reads 59.99 ps at TT against 60). The release is not made: the
-partition of record misses the 54% utilization of its routed floorplan
-check (54.43%), and a partition that meets it (p09) is built but not yet
-under the top. Taking p09 changes the partition's views (its timing and
-hold, not its pins or outline), and the top is then built and signed off
-again on them. The README lists what is open.
+kdm_part (e03) and kdm_top (t19) were signed off on the frozen RTL, and the
+figures above are theirs. The RTL has changed since: a table write cut by
+both resets is now performed in all eight partitions or in none (interface
+specification, section Resets). The layouts of e03 and t19 do not have that
+change, so they are not for hand-off. Both levels are being laid out again
+on the current RTL, the partition with the HB hold cells (p09's setting,
+53.7% routed utilization against 54%) and its views with the 320 ps input
+slew limit. The partition's pins, outline and the top's pin order do not
+change. The release is not made, and the README lists what is open.

@@ -501,7 +501,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t24
      - kdm_top
-     - t22's placement and tree with the repair's nets routed incrementally (KDM_GRT_INCREMENTAL=1), no second global route; detailed route running (91 violations after 22 iterations)
+     - t22's placement and tree with the repair's nets routed incrementally (KDM_GRT_INCREMENTAL=1), no second global route; detailed route at 91 violations after 22 iterations when its session ended; work area lost with the machine
      - +35.7 (repaired, incremental route)
      - n/a
      - +7.3 (repaired); port skew 52.0 ps
@@ -523,13 +523,24 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t26
      - kdm_top
-     - as t24, with the repair's slew margin at 35% (299 repeaters in 176 nets, against 2,237 in 1,186); detailed route running
+     - as t24, with the repair's slew margin at 35% (299 repeaters in 176 nets, against 2,237 in 1,186); detailed route ended by the end of its session after 10 iterations, and its work area was lost with the machine
      - +35.9 (repaired, incremental route)
      - n/a
      - +9.6 (repaired); port skew 54.0 ps
      - n/a
      - 64 (router, iteration 10)
      - 17,340
+     - n/a
+     - n/a
+   * - t27v
+     - kdm_top
+     - committed flow on p10's placed views (mended staging controller): tree and first global route; stopped in the repair, since those views carry the partition's unbuffered clock net (1,291.5 fF per clock pin) and the port registers' mean arrival came to 4,547 ps
+     - -7,348.7 (first global route)
+     - n/a
+     - -7,905.8 (first global route); port skew 149.1 ps
+     - n/a
+     - not routed
+     - n/a
      - n/a
      - n/a
    * - held-wire trial
@@ -567,6 +578,7 @@ Records:
   stages t14a to t14i, the tree trials t15a and t15b, the routed fix
   t16 to t19 (t19 the top of record), the top on p09's views (t20), the
   clean checkout's own top (r1), the top on views with the input slew
-  limit (t21) and the clock's route after the repair (t22 to t26).
+  limit (t21), the clock's route after the repair (t22 to t26) and the
+  top on the placed views of p10 (t27v).
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

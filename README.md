@@ -16,56 +16,34 @@ strip of top logic, on the frozen outline. The routed partition (e03) is in
 `doc/img/kdm_part_route.png`; both pictures are drawn from the GDS by
 `flow/scripts/gds_picture.py`.
 
-**Status: kdm_part and kdm_top signed off (SIGNOFF PASS each); not yet
-released.** The partition on the frozen outline (p08 with ECO e03) passes
-its whole `signoff` run and the release bars (29 checks): setup +3.3 ps at
-SS, hold +9.3 ps at FF, clean routing, DRC and LVS. The top of record is
-t19, built on e03's views: the route stage t14b (repair on the first global
-route to 50% and 30% margins on the slew and capacitance limits, second
-global route with ten congestion rounds), then a routed fix of the last slew
-misses (`flow/kdm_top/eco_fix_find.tcl`, `flow/kdm_top/eco_fix.tcl`: a
-copy of a slow clock leaf's driver at its far sinks and two BUFx6f, with
-every signal net routed again in detail on its guides while the clock tree
-keeps its wires), then the threshold-voltage ECO, which swaps cells for
-their twins of another flavour. Its whole signoff run with `--record`
-(`runs/excerpts/kdm_top_t19_record_run.txt`) says SIGNOFF PASS, 29 checks
-passed: setup +12.9 ps at SS, hold +1.8 ps at FF, port skew 50.4, 49.0 and
-50.7 ps at SS, TT and FF (57 allowed), no pin over the slew limit (worst
-0.3042 ns at SS), clock pin slew 59.99 ps at TT against 60. That last
-figure is 0.01 ps inside its limit, on a leaf (clkbuf_leaf_158) that the fix
-left alone because its worst pin read 57.5 ps on t14bw; it is listed below.
-
-Five items keep the release open. The partition of record misses the 54%
-routed utilization of its floorplan check (54.43%); a partition that meets
-it, p09 (hold cells HB4xp67 in place of BUFx2, 53.7%), passes its whole
-signoff runs with `--record` and `--release`, but the top built on its
-views (t20) missed setup by 91.1 ps and kept 5 slew misses after its ECO,
-so the top of record stays t19 on e03. The partitions' views set no slew
-limit on their inputs, and t19 leaves 903 partition input pins over the
-320 ps to which the cell behind each is characterized (design review
-I-13); the views now carry the limit, and t21, the top on p09's views with
-it, routed with none over and no record-pin miss, but its clock's branch
-nets to the south-edge port registers came out of detailed routing 40 to
-85 ps late, and its ECO left a port skew of 94.0 ps against 57. That
-lengthening comes from the route stage's second global route of the
-repaired block (design review I-14: on a fresh placement, t22, the port
-registers read 54.0 ps from their mean on the first global route and 99.9
-ps on the second); t24 routes the repair's changed nets incrementally
-instead (`KDM_GRT_INCREMENTAL=1`, 52.0 ps on its route), but its
-detailed route converges slowly in the strip's centre (91 violations after
-22 iterations). t26 does the same with the repair's slew margin at 35%
-instead of 50% (299 repeaters against 2,237; port skew 54.0 ps, setup +35.9
-ps on its route) and was in detailed routing at the time of this commit
-(64 violations after 10 iterations, all in the strip's centre). The top's global route still ends with overflow
-before detailed routing, which the detailed router takes up. The committed
-flow does not rebuild t19's placement, which was made before the
-class-size multicycle paths entered the top's SDC. And `make signoff` has
-not been run from a clean checkout end to end (a run on p09's setting
-rebuilt p09 exactly, and was stopped after the top's detailed routing).
+**Status: not signed off on the current RTL; not released.** The RTL has
+changed since both levels were signed off: the staging controller now
+performs a table write still pending at the partition's reset, so that a
+write cut by both resets is performed in all eight partitions or in none
+(design review I-15, bench run table_cut). The layouts of the frozen RTL,
+the partition e03 and the top t19, each passed its whole signoff run (their
+figures stand below, named e03 and t19), but they do not hold the change,
+and their work areas were lost with the machine between sessions. Both
+levels are laid out again from the committed flow, with the settings that
+the trials since t19 chose: HB hold cells in the partition
+(`KDM_PART_HOLD_CELLS=1`, p09: 53.7% routed utilization against 54%), the
+320 ps input slew limit in its views (design review I-13), and the top's
+repair routed incrementally at a 35% slew margin (`KDM_GRT_INCREMENTAL=1`,
+`KDM_GRT_SLEW_MARGIN=35`, design review I-14, t26). The new partition, p10,
+routed to no violation and was in its ECO's detailed route at the time of
+this commit; its port registers read 20.7, 14.9 and 13.3 ps from their
+mean at SS, TT and FF before the ECO (`make port-skew`, within the plan's
+30 ps). The top on p10's views has not been laid out yet. The plan holds
+the port registers of both levels within 30 ps of their mean, tighter than
+the sign-off command's 57 ps; the last tops (t19, t26) read 50 to 54 ps,
+and the row `own:port-skew-kdm_top` in `signoff/pending` lists that miss
+(design review I-16).
 
 ## Targets and measured results
 
-Figures come from the runs named, recorded in `runs/`. p08 and e03 were
+Figures come from the runs named, recorded in `runs/`. Rows named e03,
+t19, p09 or an earlier run are of the frozen RTL; p10 is of the current
+RTL, built with the scripts of this commit. p08 and e03 were
 built with the scripts of commit 479e38d (views written again at 330e8db).
 The top's t11 (placement of t10, tree) was built with the scripts of
 b5dd426 and t14b (route stage) with those of 37f6489; the scripts of
@@ -96,7 +74,8 @@ are the first pass's (scripts of da094f1, figures of 6307aac).
 | Partition routing, DRC, LVS | clean | clean; the router's own report keeps one M4 short inside a staging macro's obstruction, which signoff does not see | signoff e03 |
 | Setup and hold, kdm_top | no violation | setup +12.9 ps at SS, hold +1.8 ps at FF; t14bw +23.8 ps and +1.7 ps | signoff of t19 (`runs/excerpts/kdm_top_t19_record_run.txt`) |
 | Slew and capacitance, kdm_top | none over | none over at the top's own cells at SS, TT and FF (worst 0.3042 ns at SS against 0.32 ns); no capacitance; t14bw 1 pin (0.3395 ns). At the partitions' input pins, which the views did not limit, 903 of 1,920 are over 320 ps at SS (design review I-13) | signoff of t19; `scripts/partition_pin_slew.tcl` |
-| Port skew, kdm_top | at most 57 ps | 50.4 ps at SS, 49.0 ps at TT, 50.7 ps at FF; clock pin slew 59.99 ps at TT (at most 60; 0.01 ps inside); t14bw 69.6 ps on 12 pins | signoff of t19 |
+| Port skew, kdm_part | within 30 ps of the port registers' mean at each corner (plan; sign-off command 57 ps) | 20.7 ps at SS, 14.9 ps at TT, 13.3 ps at FF (442 registers) before p10's ECO | `make port-skew` on p10's routed partition |
+| Port skew, kdm_top | within 30 ps of the port registers' mean at each corner (plan; sign-off command 57 ps) | not met: 50.4 ps at SS, 49.0 ps at TT, 50.7 ps at FF (t19); 54.0 ps on t26's repaired route; no top of the current RTL yet (pending row `own:port-skew-kdm_top`). Clock pin slew 59.99 ps at TT (at most 60) | signoff of t19; route stage of t26 |
 | Global route of the top | no overflow before detailed routing | 652 in the layer totals after 10 rounds (t14b's second global route); 0 after 34 rounds on t10's tree (g50), but with the clock wires detoured (setup -619 ps on that route) | `runs/top_frozen_outline.rst` |
 | Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff of t19 |
 | IR sum of both levels | at most 2.5% per rail | VDD 1.838%, VSS 1.910% | `make ir-sum` on e03 and t19 |
@@ -135,8 +114,11 @@ Closed:
   Coverage passes (100% of lines and branches in kdm_part, 99.7% and 99.0%
   in kdm_top). Mutants: kdm_top 30 of 30 and 20 of 20; kdm_part passes its
   bars with four survivors, each argued equivalent in `tb/README.rst`.
-- kdm_part on the frozen outline: SIGNOFF PASS in its whole run and with
-  the release bars (e03), with 990 spare cells. The ECO writes its routed
+  `make bench` on the current RTL passes at both levels (mutants 28 of
+  30 and 18 of 20 in kdm_part with the same four survivors, 30 of 30 and
+  20 of 20 in kdm_top).
+- kdm_part of the frozen RTL on the frozen outline: SIGNOFF PASS in its
+  whole run and with the release bars (e03), with 990 spare cells. The ECO writes its routed
   block before extracting, which keeps the router's patch wires (design
   review I-7).
 - Scan: the partition's 16 chains and the top's 17, the shift simulation of
@@ -151,7 +133,7 @@ Closed:
   is in no netlist, view or GDS of either level.
 - The top's static drop with the new grid (VDD 1.466%, VSS 1.514%, t19),
   and the sum with the partition's (VDD 1.838%, VSS 1.910%).
-- kdm_top signed off: the whole signoff run of t19 with `--record` (which
+- kdm_top of the frozen RTL signed off: the whole signoff run of t19 with `--record` (which
   wrote the top's rows of `runs/signoff.csv`) says SIGNOFF PASS, 29 checks,
   among them slack (setup +12.9 ps at SS, hold +1.8 ps at FF), electrical
   (no slew or capacitance over at the top's own cells; the partitions'
@@ -168,6 +150,20 @@ Closed:
 
 Open (`runs/`, `doc/design_review.rst`):
 
+- Neither level is signed off on the current RTL (design review I-15).
+  p10, the partition, routed to no violation in 84 minutes; its ECO's
+  first round routed every net again to no violation and left 244 slew
+  misses, and its second round was running at the time of this commit.
+  Its views, its signoff run, the top on its views and the top's signoff
+  are still to come, then the records, views and hand-off of both.
+- Port-register skew against the plan's 30 ps (design review I-16): the
+  partition p10 is within it before its ECO; no top has met it (t19 50.4 to
+  50.7 ps, t26 54.0 ps), and no top of the current RTL has been measured.
+  Listed as pending (`own:port-skew-kdm_top`).
+- The top's detailed route in the strip's centre (design review I-14):
+  with the incremental route t24 and t26 converged slowly next to the
+  south-edge pins (91 violations after 22 iterations, 64 after 10), and
+  both were lost unfinished with their work areas.
 - The partition of record (e03) fills 54.43% of its core after routing
   against the 54% that the routed floorplan check holds it to; the check
   fails (design review I-12). Its 9,021 hold buffers (BUFx2, 670 um2) come
