@@ -110,22 +110,35 @@ part-final: $(BACK_RESULTS)/6_final.odb
 
 # ECO
 # The last violations that signoff found on the routed partition are mended
-# on 5_route.odb in a work area of its own (eco.tcl), with the parasitics
-# of the final report. The final report and GDS are then ORFS's own steps.
+# on 5_route.odb in a work area of its own, with the parasitics of the final
+# report: round 1 routes every net again (eco.tcl), and rounds 2 and 3, while
+# any slew or capacitance is over, route the changed cells' nets
+# (eco_late.tcl). Each writes its routed block, so that a change to the
+# later rounds starts from round 1's. The final report and GDS are then
+# ORFS's own steps.
 ECO_WORK = $(KDM_ROOT)/build/kdm_part_eco
 ECO_RESULTS = $(ECO_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 
 $(BACK_KEYS)/eco.key: FORCE
-	@$(call back_key,$(PART_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl,)
+	@$(call back_key,$(PART_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl,)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
+$(BACK_KEYS)/eco_late.key: FORCE
+	@$(call back_key,$(PART_DIR)/eco_late.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl,)
+
+$(ECO_RESULTS)/eco_round1.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(BACK_RESULTS)/5_route.odb $(BACK_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) KDM_ECO_SPEF=$(BACK_RESULTS)/6_final.spef RUN_SCRIPT=$(PART_DIR)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco.log | tail -8
+	mv $(ECO_RESULTS)/6_0_eco.odb $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_round1.odb $(BACK_KEYS)/eco_late.key
+	rm -f $(ECO_RESULTS)/6_0_eco.odb
+	$(ECO_ORFS) RUN_SCRIPT=$(PART_DIR)/eco_late.tcl RUN_LOG_NAME_STEM=6_0_eco_late run > /dev/null
+	grep -E 'FLW-09|violation' $(ECO_LOGS)/6_0_eco_late.log | tail -12
 	$(ECO_ORFS) RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill run > /dev/null
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

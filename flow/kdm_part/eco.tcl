@@ -1,8 +1,8 @@
-# ECO on the routed partition, run by flow/kdm_part_back.mk part-eco in a
-# work area of its own. It reads 5_route.odb and the parasitics that the
-# final report extracted from it, mends what signoff's first whole run of
-# that layout found, routes the changed nets again and writes 6_1_fill.odb
-# for ORFS's final report and GDS.
+# ECO on the routed partition, round 1, run by flow/kdm_part_back.mk
+# part-eco in a work area of its own. It reads 5_route.odb and the
+# parasitics that the final report extracted from it, mends what signoff's
+# first whole run of that layout found, routes again and writes the routed
+# block and its extraction for the later rounds (eco_late.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -65,14 +65,15 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 981 "eco: $added scan_out ports buffered"
 
-# ROUNDS
-# Each round repairs slew, capacitance and hold on the parasitics it has,
-# legalizes, and routes again the nets of every cell that changed. A round's
-# new wires and moved neighbours can push a pin over its slew limit (two
-# pins 3% over after the first ECO, e01), so the routed result is extracted
-# again and another round runs while any slew or capacitance is over, up to
-# three rounds. The hold margin stays at 10 ps, because hold inside the
-# partition reads 4 to 6 ps worse in flat timing than alone.
+# ROUND 1
+# The first round repairs slew, capacitance and hold on the parasitics of
+# the final report, legalizes, and routes every signal net again from the
+# incremental global route (p08's reroute of the changed cells' nets and
+# their neighbours' stopped with DRT-1231). The hold margin stays at 10 ps,
+# because hold inside the partition reads 4 to 6 ps worse in flat timing
+# than alone. The routed block is written before its extraction and moved
+# to eco_round1.odb by flow/kdm_part_back.mk; later rounds are a stage of
+# their own (eco_late.tcl), so that a change to them starts from this one.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
@@ -80,17 +81,4 @@ check_placement -verbose
 kdm_eco_reroute $before $touched 1
 
 define_process_corner -ext_model_index 0 X
-set round 1
-while { [kdm_eco_extract $round] > 0 && $round < 3 } {
-  incr round
-  set before [kdm_eco_snapshot]
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-  detailed_placement
-  check_placement -verbose
-  kdm_eco_reroute $before {} 1
-}
-
-# The routed block of the last round is 6_0_eco.odb, written before its
-# extraction. Fill and the final database come from eco_fill.tcl.
+kdm_eco_extract 1
