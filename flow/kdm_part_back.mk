@@ -112,7 +112,7 @@ part-final: $(BACK_RESULTS)/6_final.odb
 # The last violations that signoff found on the routed partition are mended
 # on 5_route.odb in a work area of its own, with the parasitics of the final
 # report: round 1 routes every net again (eco.tcl), and rounds 2 and 3, while
-# any slew or capacitance is over, route the changed cells' nets
+# any slew or capacitance is over, route every net again too
 # (eco_late.tcl). Each writes its routed block, so that a change to the
 # later rounds starts from round 1's. The final report and GDS are then
 # ORFS's own steps.

@@ -543,6 +543,28 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
      - n/a
      - n/a
+   * - p10
+     - kdm_part
+     - mended staging controller (design review I-15), committed flow with HB hold cells, 8 threads: placement, tree (5,758 hold buffers), detailed route to 0 violations (84 min), final report (258 pins over the slew limit), ECO round 1 (every net routed again, 104 min, 0 violations, 244 slew misses); round 2 running at the time of this record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router, ECO round 1)
+     - n/a
+     - n/a
+     - n/a
+   * - p10r2t
+     - kdm_part
+     - p10's ECO round 2 routing only the nets of the 139 changed cells and their neighbours (6,954 nets): 0 slew misses after it, but 7,616 router violations left from its 4th to its 64th iteration; dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,616 (router)
+     - n/a
+     - n/a
+     - n/a
    * - held-wire trial
      - kdm_top
      - three long slew nets of t11r routed with every other wire held (flow/scripts/held_route.py); stopped after five iterations
@@ -572,13 +594,14 @@ Records:
   point to partition pin, and the partition views against flat timing.
 * partition_frozen_outline.rst covers p08, e02, e03 and the partition's
   utilization with the tree-stage trials h5 and h6 and the partition p09
-  with hold cells, and
+  with hold cells, p10 and its ECO rounds, and
   top_frozen_outline.rst the top's trials t04 to t09, t10, g50, t10e1,
   t10e2, t12, t13, t11r, t11f, t11w, the held-wire trial, the route
   stages t14a to t14i, the tree trials t15a and t15b, the routed fix
   t16 to t19 (t19 the top of record), the top on p09's views (t20), the
   clean checkout's own top (r1), the top on views with the input slew
   limit (t21), the clock's route after the repair (t22 to t26) and the
-  top on the placed views of p10 (t27v).
+  top on the placed views of p10 (t27v), and the partition p10 on the
+  current RTL with its ECO.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

@@ -385,6 +385,48 @@ runs/excerpts/kdm_part_p09_release_views_lim.txt) says SIGNOFF PASS, 29
 checks passed, with p09's figures to the digit. The work areas were then
 linked to e03's again, and the views beside the placed partition are e03's.
 
+p10: the partition of the mended staging controller
+====================================================
+
+p10 is the partition of the current RTL (design review I-15), laid out by
+``make part-views`` at 8 threads with the committed flow's defaults
+(``KDM_PART_HOLD_CELLS=1``). Its tree stage put in 5,758 hold buffers; its
+detailed route ended at 0 violations in 84 minutes (peak 28.4 GB). The
+port-skew check on its routed block read 20.7, 14.9 and 13.3 ps at SS, TT
+and FF (442 registers, within the plan's 30 ps).
+
+The final report's extraction leaves 258 pins over the 320 ps slew limit
+(a timer session on 6_final.odb with 6_final.spef at both corners). The
+ECO's round 1 (flow/kdm_part/eco.tcl: scan_out buffers, repair_design,
+hold to 10 ps, every signal net routed again from the incremental global
+route) reached 0 router violations in 8 iterations (104 minutes in all)
+and left 244 pins over the limit. 238 of them lie on one net in each of
+lanes 0 to 6 of u_quotient: an INVx1 fed by a tie cell, whose constant 1
+reaches 33 gates over about 40 um, at 472 to 552 ps on the driver. The
+other six are within 4 ps of the limit on repeater nets. repair_design
+finds 8 violations in that session and does not treat the constant nets,
+so the ECO now runs its later rounds as a stage of their own
+(flow/kdm_part/eco_late.tcl, from round 1's saved block), and each later
+round sizes up the inverter or buffer that drives a net still over the
+limit.
+
+Round 2, first form (p10r2t): 4 cells resized and 8 buffers put in by
+repair_design, the seven INVx1 sized to INVx3 (worst slew 185 to 241 ps on
+round 1's parasitics), 32 hold buffers; 139 changed cells, and only their
+nets and those of the cells within 2 um routed again (6,954 nets). The
+router stopped twice with DRT-1231 on flop SE pins (g_lane[5]
+s2_residual[131], g_lane[4] s1_residual[41]) and its retry freed 179 nets
+each time. The third try went from 17,961 violations to 7,616 by its 4th
+iteration and stayed there until its 64th, each later iteration taking no
+time (1 h 10 min for the try). The extraction afterwards read 0 slew and 0
+capacitance violations, but the router's report holds 7,616 markers over
+the whole partition (Short 3,171, Lef58EolKeepOut 2,942, Metal Spacing
+836, Lef58SpacingEndOfLine 439, Lef58CutSpacingTable 152, Cut Short 76,
+mostly on M2). The flow went on to write views and a GDS from that block;
+they were not used. Round 2 now routes every signal net again, as round 1
+does; that run was in progress at the time of this record.
+
+
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================
 

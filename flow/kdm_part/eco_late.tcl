@@ -1,8 +1,8 @@
 # ECO on the routed partition, rounds 2 and 3, run by flow/kdm_part_back.mk
 # part-eco after round 1 (eco.tcl). It reads round 1's routed block and
 # extraction. While any pin is over its slew or capacitance limit, up to
-# round 3, a round repairs them and hold, legalizes and routes again the
-# nets of the changed cells and of the cells beside them. The last routed
+# round 3, a round repairs them and hold, legalizes and routes every
+# signal net again. The last routed
 # block is 6_0_eco.odb, written before its extraction; fill and the final
 # database come from eco_fill.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -134,8 +134,11 @@ while { $left > 0 && $round < 3 } {
   repair_timing -hold -hold_margin 10 -verbose
   detailed_placement
   check_placement -verbose
-  # Only the changed cells' nets and those of the cells within 2 um of
-  # them are routed again; the router's retry on DRT-1231 frees more.
-  kdm_eco_reroute $before {} 0 2 1
+  # Every signal net is routed again, as in round 1. Routing again only
+  # the changed cells' nets and those within 2 um (p10's round 2: 6,954
+  # nets, two retries on DRT-1231) left 7,616 violations that the router
+  # did not work on from its 4th iteration to its 64th (shorts and
+  # end-of-line spacing on M2 across the whole partition).
+  kdm_eco_reroute $before {} 1
   set left [kdm_eco_extract $round]
 }

@@ -30,8 +30,10 @@ the trials since t19 chose: HB hold cells in the partition
 320 ps input slew limit in its views (design review I-13), and the top's
 repair routed incrementally at a 35% slew margin (`KDM_GRT_INCREMENTAL=1`,
 `KDM_GRT_SLEW_MARGIN=35`, design review I-14, t26). The new partition, p10,
-routed to no violation and was in its ECO's detailed route at the time of
-this commit; its port registers read 20.7, 14.9 and 13.3 ps from their
+routed to no violation; its ECO's second round, which routes every net
+again, was running at the time of this commit (a form that routed only
+the changed nets left 7,616 violations and was dropped); its port
+registers read 20.7, 14.9 and 13.3 ps from their
 mean at SS, TT and FF before the ECO (`make port-skew`, within the plan's
 30 ps). The top on p10's views has not been laid out yet. The plan holds
 the port registers of both levels within 30 ps of their mean, tighter than
@@ -153,7 +155,12 @@ Open (`runs/`, `doc/design_review.rst`):
 - Neither level is signed off on the current RTL (design review I-15).
   p10, the partition, routed to no violation in 84 minutes; its ECO's
   first round routed every net again to no violation and left 244 slew
-  misses, and its second round was running at the time of this commit.
+  misses, 238 of them on seven constant nets that repair_design leaves
+  alone. The second round sizes up their drivers (INVx1 to INVx3) and
+  left no slew, but routing only the 6,954 nets near its 139 changed
+  cells left 7,616 short and spacing violations that the router did not
+  work on, so that block was dropped. The second round that routes every
+  net again was running at the time of this commit.
   Its views, its signoff run, the top on its views and the top's signoff
   are still to come, then the records, views and hand-off of both.
 - Port-register skew against the plan's 30 ps (design review I-16): the
