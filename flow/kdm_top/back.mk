@@ -40,8 +40,25 @@ TOP_CTS_VARS = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST HOLD_SLACK_MARGIN
 $(BACK_KEYS)/cts.key: FORCE
 	@$(call back_key,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(TOP_DIR)/port_skew.tcl $(SDC_FILE),$(TOP_CTS_VARS))
 
-$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb $(BACK_KEYS)/cts.key
-	$(BACK_ORFS) do-cts
+$(BACK_RESULTS)/4_1_cts.odb: $(BACK_RESULTS)/3_place.odb $(BACK_KEYS)/cts.key
+	$(BACK_ORFS) do-4_1_cts
+
+# CLOCK ROUTE
+# The clock nets are routed, globally and in detail, before any other net
+# (clock_route.tcl), from the tree's 4_1_cts.odb into the 4_cts.odb that the
+# global route loads. Routed among the signal nets, the tree's west trunk
+# detoured round the strip's centre (t27: 87.0 ps of port skew on the first
+# global route; 9.0 ps with the clock routed first). Five iterations took
+# the clock's route from 1,239 violations to none on t27's tree.
+export KDM_CLK_ROUTE_ITERS ?= 5
+TOP_CLK_ROUTE_VARS = KDM_CLK_ROUTE_ITERS MAX_ROUTING_LAYER MIN_ROUTING_LAYER KDM_GRT_DERATE_LOW KDM_CLK_MIN_LAYER
+
+$(BACK_KEYS)/clock_route.key: FORCE
+	@$(call back_key,$(TOP_DIR)/clock_route.tcl $(PRE_GLOBAL_ROUTE_TCL),$(TOP_CLK_ROUTE_VARS))
+
+$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/4_1_cts.odb $(BACK_KEYS)/clock_route.key
+	$(BACK_ORFS) RUN_SCRIPT=$(TOP_DIR)/clock_route.tcl RUN_LOG_NAME_STEM=4_2_clock_route run > /dev/null
+	grep -E 'FLW-094' $(BACK_WORK)/logs/$(PLATFORM)/kdm_top/base/4_2_clock_route.log
 
 top-cts: $(BACK_RESULTS)/4_cts.odb
 

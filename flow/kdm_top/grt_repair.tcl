@@ -90,12 +90,59 @@ if { $::env(KDM_GRT_INCREMENTAL) } {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
 }
+
+# CLOCK WIRES KEPT
+# The clock nets come with wires from the clock route (clock_route.tcl).
+# Every cell on a clock net with a wire is LOCKED while the legalizer runs,
+# so that new buffers move other cells. A clock net one of whose cells the
+# repair moves or resizes loses its wire here, and the incremental route and
+# the detailed router route it again; the count is logged (FLW-0945).
+set kdm_clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" } { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { ![dict exists $kdm_clock_cells $name] } {
+      dict set kdm_clock_cells $name [list [$inst getPlacementStatus] [$inst getLocation] \
+        [[$inst getMaster] getName] [$inst getOrient]]
+    }
+  }
+}
+dict for {name state} $kdm_clock_cells {
+  if { [lindex $state 0] eq "PLACED" } {
+    [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
+  }
+}
+
 repair_design -slew_margin $::env(KDM_GRT_SLEW_MARGIN) -cap_margin $::env(KDM_GRT_CAP_MARGIN) \
   {*}$kdm_wire_args -verbose
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
+
+set kdm_changed_clock_nets {}
+dict for {name state} $kdm_clock_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 946 "cell $name of a clock net was removed by the repair"
+  }
+  if { [lindex $state 0] eq "PLACED" } { $inst setPlacementStatus PLACED }
+  if { [$inst getLocation] ne [lindex $state 1] || [[$inst getMaster] getName] ne [lindex $state 2] \
+         || [$inst getOrient] ne [lindex $state 3] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" } {
+        dict set kdm_changed_clock_nets [$net getName] 1
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+utl::info FLW 945 "clock nets with wires: [dict size $kdm_clock_cells] cells kept,\
+  [dict size $kdm_changed_clock_nets] nets whose cells the repair changed lost their wires"
+
 if { $::env(KDM_GRT_INCREMENTAL) } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
   estimate_parasitics -global_routing
