@@ -483,7 +483,11 @@ it, the fix, and the run or check that covers it.
        first global route, where the west half of the tree's trunk
        takes 136 and 118 um of guides round the strip's centre against
        53 um in the east; routed alone, the clock nets take 50 um
-       trunks
+       trunks. From t29 on the clock nets are routed, globally and in
+       detail, before any other net (flow/kdm_top/clock_route.tcl), and
+       the global route of the other nets keeps their wires: t29 reads
+       31.2 ps on its first global route, on t27's placement and tree;
+       not closed until a routed, extracted top of that flow is measured
    * - I-15
      - A TABLE write cut by core_rst_n and reg_rst_n together was written
        in some partitions and not in others. The staging controller holds

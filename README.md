@@ -31,9 +31,13 @@ whole signoff run with `--record` says SIGNOFF PASS, 28 checks (setup
 30 ps. Its routed utilization is 54.01% against the 54% of the
 requirements, about 4 um2 over, so the routed floorplan check fails
 (design review I-12). The top on p10's views (t27) read a port skew of
-87.0 ps on its first global route and was still in detailed routing at
-58 violations after 14 iterations at the time of this commit; the top of
-record is still t19, a layout of the frozen RTL on the frozen
+87.0 ps on its first global route, where the tree's west trunk detoured
+round the strip's congested centre. The top's flow now routes the clock
+nets, globally and in detail, before any other net (t29, on t27's
+placement and tree): 31.2 ps on the first global route, and 23.9 ps on
+the clock's own extracted route. t29 was in detailed routing (1,839
+violations after 6 iterations) at the time of this commit, with its ECO
+and signoff still to come; the top of record is still t19, a layout of the frozen RTL on the frozen
 partition e03, whose work areas were lost with the machine between
 sessions. The plan holds the port registers of both levels within 30 ps
 of their mean, tighter than the sign-off command's 57 ps; the last tops
@@ -159,28 +163,35 @@ Closed:
 Open (`runs/`, `doc/design_review.rst`):
 
 - The top is not signed off on the current RTL (design review I-15). The
-  partition p10 is (SIGNOFF PASS, above); the top on its views (t27) was
-  in detailed routing at the time of this commit (58 violations after 14
-  iterations and 4 h 50 min, from 47,478 after the first). Its first global route
-  read a port skew of 87.0 ps: the tree's two trunk nets west of the root
-  (clkbuf_1_0_0 and clkbuf_1_0_1, 46 um apart each) took 136 and 118 um of
-  guides through M4 to M7 round the strip's congested centre, where the
-  east trunk's took 55 um on M4, so the west half of the port registers
-  arrives up to 87 ps after their mean and the east half up to 60 ps
-  before it (`runs/top_frozen_outline.rst`). Routed alone, the clock
-  nets take 50 um trunks on both sides, and routed in detail alone they
-  reach no violation; carrying such a clock route through the signal
-  nets' route is the next step on the top. The ECO's balancing, the
+  partition p10 is (SIGNOFF PASS, above). The top on its views, t27, read
+  a port skew of 87.0 ps on its first global route: the tree's two trunk
+  nets west of the root took 136 and 118 um of guides through M4 to M7
+  round the strip's congested centre, where the east trunk's took 53 um,
+  so the west half of the port registers arrived up to 87 ps after their
+  mean. Its detailed route (58 violations after 14 iterations) ended with
+  its session. The flow now routes the 269 clock nets globally and in
+  detail before any other net (`flow/kdm_top/clock_route.tcl`), and the
+  global route of the other nets keeps their wires. t29, that flow on
+  t27's placement and tree, reads 31.2 ps on its first global route and
+  23.9 ps on the clock's own extracted route, signal nets absent
+  (`runs/top_frozen_outline.rst`, section The clock routed first through
+  the flow). Its detailed route started from 44,437 violations and stood
+  at 1,839 after 6 iterations at the time of this commit. Its ECO, the
   top's signoff, own checks, records, views and hand-off of both levels
   are still to come.
 - Port-register skew against the plan's 30 ps (design review I-16): the
-  partition p10 is within it before its ECO; no top has met it (t19 50.4 to
-  50.7 ps, t26 54.0 ps), and no top of the current RTL has been measured.
-  Listed as pending (`own:port-skew-kdm_top`).
+  partition p10 is within it (22.1, 14.1 and 12.2 ps at SS, TT and FF);
+  no top has met it (t19 50.4 to 50.7 ps, t26 54.0 ps), and no routed top
+  of the current RTL has been measured (t29: 31.2 ps on its first global
+  route, 23.9 ps on the clock's own extracted route). Listed as pending
+  (`own:port-skew-kdm_top`).
 - The top's detailed route in the strip's centre (design review I-14):
   with the incremental route t24 and t26 converged slowly next to the
   south-edge pins (91 violations after 22 iterations, 64 after 10), and
-  both were lost unfinished with their work areas.
+  both were lost unfinished with their work areas. On p10's views the
+  repair adds some 1,800 buffers, and the detailed route starts from
+  44,000 to 47,000 violations: t27 took 4 h 50 min to reach 58 after 14
+  iterations on 8 threads, and t29 was on the same course.
 - The partition p10 fills 54.01% of its core after routing against the
   54% that the routed floorplan check holds it to, about 4 um2 over; the
   check fails (design review I-12). Its hold buffers are HB4xp67
