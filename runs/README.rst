@@ -556,12 +556,12 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - t29
      - kdm_top
-     - t27's placement and tree on p10's views, committed flow of 0a2620b (8 threads): clock nets routed first, globally and in detail (0 violations), then the global route of the other nets (overflow 288; port skew 31.2 ps on the repair session's estimate, against t27's 87.0 ps), repair (1,821 buffers in 963 nets, 372 hold buffers) with the clock cells locked; detailed route at 81 violations after 12 iterations (4 h 28 min) at the time of this record
+     - t27's placement and tree on p10's views, committed flow of 0a2620b (8 threads): clock nets routed first, globally and in detail (0 violations), then the global route of the other nets (overflow 288; port skew 31.2 ps on the repair session's estimate, against t27's 87.0 ps), repair (1,821 buffers in 963 nets, 372 hold buffers) with the clock cells locked; detailed route at 54 violations after 15 iterations (6 h 5 min) at the time of this record
      - -164.9 (first global route)
      - n/a
      - -18.5 (first global route); port skew 31.2 ps
      - 288 (global route)
-     - 81 (router, iteration 12; still routing)
+     - 54 (router, iteration 15; still routing)
      - n/a
      - n/a
      - n/a

@@ -35,8 +35,8 @@ requirements, about 4 um2 over, so the routed floorplan check fails
 round the strip's congested centre. The top's flow now routes the clock
 nets, globally and in detail, before any other net (t29, on t27's
 placement and tree): 31.2 ps on the first global route, and 23.9 ps on
-the clock's own extracted route. t29 was in detailed routing (81
-violations after 12 iterations, 4 h 28 min) at the time of this commit, with its ECO
+the clock's own extracted route. t29 was in detailed routing (54
+violations after 15 iterations, 6 h 5 min) at the time of this commit, with its ECO
 and signoff still to come; the top of record is still t19, a layout of the frozen RTL on the frozen
 partition e03, whose work areas were lost with the machine between
 sessions. The plan holds the port registers of both levels within 30 ps
@@ -176,8 +176,8 @@ Open (`runs/`, `doc/design_review.rst`):
   23.9 ps on the clock's own extracted route, signal nets absent
   (`runs/top_frozen_outline.rst`, section The clock routed first through
   the flow). Its detailed route started from 44,437 violations and stood
-  at 81 after 12 iterations (4 h 28 min on 8 threads; t27: 66 after 13)
-  at the time of this commit. Its ECO, the
+  at 54 after 15 iterations (6 h 5 min on 8 threads; t27: 58 after 14
+  in 4 h 50 min) at the time of this commit. Its ECO, the
   top's signoff, own checks, records, views and hand-off of both levels
   are still to come.
 - Port-register skew against the plan's 30 ps (design review I-16): the
@@ -192,8 +192,8 @@ Open (`runs/`, `doc/design_review.rst`):
   both were lost unfinished with their work areas. On p10's views the
   repair adds some 1,800 buffers, and the detailed route starts from
   44,000 to 47,000 violations: t27 took 4 h 50 min to reach 58 after 14
-  iterations on 8 threads, and t29 stood at 81 after 12 iterations
-  and 4 h 28 min.
+  iterations on 8 threads, and t29 stood at 54 after 15 iterations
+  and 6 h 5 min.
 - The partition p10 fills 54.01% of its core after routing against the
   54% that the routed floorplan check holds it to, about 4 um2 over; the
   check fails (design review I-12). Its hold buffers are HB4xp67
