@@ -156,8 +156,19 @@ $(BACK_KEYS)/grt_repair.key: FORCE
 	@$(call back_key,$(TOP_DIR)/grt_repair.tcl $(TOP_DIR)/clock_split.tcl \
 		$(TOP_DIR)/port_skew.tcl $(SDC_FILE),$(TOP_GRT_REPAIR_VARS))
 
+# The detailed route runs in chunks that each write their block
+# (route_chunks.sh, route_chunk.tcl), so that a route stopped with its
+# session resumes from the last chunk: the first chunk runs the router's
+# iterations 0 to 5 (t29 stood at 1,839 violations after them), each later
+# one three more, up to 16 chunks.
+export KDM_ROUTE_FIRST_ITERS ?= 6
+export KDM_ROUTE_CHUNK_ITERS ?= 3
+export KDM_ROUTE_CHUNKS ?= 16
+TOP_ROUTE_VARS = $(TOP_GRT_VARS) KDM_ROUTE_FIRST_ITERS KDM_ROUTE_CHUNK_ITERS KDM_ROUTE_CHUNKS
+
 $(BACK_KEYS)/route.key: FORCE
-	@$(call back_key,$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(PRE_GLOBAL_ROUTE_TCL),$(TOP_GRT_VARS))
+	@$(call back_key,$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl $(TOP_DIR)/route_chunk.tcl \
+		$(TOP_DIR)/route_chunks.sh $(PRE_GLOBAL_ROUTE_TCL),$(TOP_ROUTE_VARS))
 
 $(ROUTE_RESULTS)/4_cts.odb: $(BACK_RESULTS)/5_1_grt.odb $(BACK_KEYS)/grt_repair.key
 	mkdir -p $(ROUTE_RESULTS) $(ROUTE_LOGS)
@@ -168,12 +179,17 @@ $(ROUTE_RESULTS)/4_cts.odb: $(BACK_RESULTS)/5_1_grt.odb $(BACK_KEYS)/grt_repair.
 
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb $(BACK_KEYS)/route.key
 ifeq ($(KDM_GRT_INCREMENTAL),1)
-	cp $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/5_1_grt.odb
+	cmp -s $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/5_1_grt.odb \
+		|| cp $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/5_1_grt.odb
 	cp $(ROUTE_RESULTS)/4_cts.sdc $(ROUTE_RESULTS)/5_1_grt.sdc
-	$(ROUTE_ORFS) do-5_2_route
 else
-	$(ROUTE_ORFS) do-5_1_grt do-5_2_route
+	$(ROUTE_ORFS) do-5_1_grt
 endif
+	mkdir -p $(ROUTE_WORK)/reports/$(PLATFORM)/kdm_top/base
+	KDM_ROUTE_ORFS="$(ROUTE_ORFS)" KDM_ROUTE_RESULTS=$(ROUTE_RESULTS) \
+	KDM_ROUTE_REPORTS=$(ROUTE_WORK)/reports/$(PLATFORM)/kdm_top/base KDM_ROUTE_LOGS=$(ROUTE_LOGS) \
+	KDM_ROUTE_SCRIPT=$(TOP_DIR)/route_chunk.tcl KDM_ROUTE_KEY=$(BACK_KEYS)/route.key \
+		$(TOP_DIR)/route_chunks.sh
 	$(ROUTE_ORFS) KDM_MEND_ODB=5_2_route.odb KDM_MEND_SDC=5_1_grt.sdc KDM_MEND_REPORT=5_route_drc.rpt \
 		RUN_SCRIPT=$(KDM_ROOT)/flow/scripts/eco_route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend run > /dev/null
 	grep -E 'FLW-099' $(ROUTE_LOGS)/5_2_route_mend.log
