@@ -122,10 +122,11 @@ ECO_LOGS = $(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(ECO_WORK)
 
 $(BACK_KEYS)/eco.key: FORCE
-	@$(call back_key,$(PART_DIR)/eco.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl,)
+	@$(call back_key,$(PART_DIR)/eco.tcl $(PART_DIR)/eco_sizing.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl,)
 
 $(BACK_KEYS)/eco_late.key: FORCE
-	@$(call back_key,$(PART_DIR)/eco_late.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl $(KDM_ROOT)/flow/scripts/eco_fill.tcl,)
+	@$(call back_key,$(PART_DIR)/eco_late.tcl $(PART_DIR)/eco_sizing.tcl $(KDM_ROOT)/flow/scripts/eco_rounds.tcl \
+		$(KDM_ROOT)/flow/scripts/eco_fill.tcl,)
 
 $(ECO_RESULTS)/eco_round1.odb: $(BACK_RESULTS)/6_final.odb $(BACK_KEYS)/eco.key
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)

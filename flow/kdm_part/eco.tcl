@@ -18,6 +18,7 @@ read_spef -corner fast $::env(KDM_ECO_SPEF)
 unset_case_analysis [get_ports scan_en]
 
 source [file join [file dirname [file normalize [info script]]] .. scripts eco_rounds.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_sizing.tcl]
 kdm_connect_spare_supplies
 
 # STATE BEFORE
@@ -66,19 +67,19 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 981 "eco: $added scan_out ports buffered"
 
 # ROUND 1
-# The first round repairs slew, capacitance and hold on the parasitics of
-# the final report, legalizes, and routes every signal net again from the
-# incremental global route (p08's reroute of the changed cells' nets and
-# their neighbours' stopped with DRT-1231). The hold margin stays at 10 ps,
-# because hold inside the partition reads 4 to 6 ps worse in flat timing
-# than alone. The routed block is written before its extraction and moved
+# The first round repairs slew, capacitance, the drivers of constant nets,
+# setup, area and hold on the parasitics of the final report
+# (kdm_round_repairs, eco_sizing.tcl), legalizes, and routes every signal
+# net again from the incremental global route (p08's reroute of the
+# changed cells' nets and their neighbours' stopped with DRT-1231). The
+# hold margin stays at 10 ps, because hold inside the partition reads 4 to
+# 6 ps worse in flat timing than alone. The routed block is written before its extraction and moved
 # to eco_round1.odb by flow/kdm_part_back.mk; later rounds are a stage of
 # their own (eco_late.tcl), so that a change to them starts from this one.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+kdm_round_repairs
 detailed_placement
 check_placement -verbose
 kdm_eco_reroute $before $touched 1
 
 define_process_corner -ext_model_index 0 X
-kdm_eco_extract 1
+kdm_round_left [kdm_eco_extract 1] 1
