@@ -435,10 +435,15 @@ it, the fix, and the run or check that covers it.
        top's record legs, which no limit bounds at a partition pin (on
        t19's block the pin reads +192.9 ps with e03's view and -58.3 ps
        with p09's). The top of record stays t19 on e03 (runs, Hold cells of less area; Top on the
-       frozen outline, t20).
-     - make routed-floorplan-check: fails on e03 (54.43%), passes on p09
-       (53.7%), fails on p10, the partition of the current RTL (54.01%,
-       about 4 um2 over; its whole signoff run passes); not closed
+       frozen outline, t20). Each round of the partition's ECO now also
+       recovers area (flow/kdm_part/eco_sizing.tcl): buffers and inverters
+       with 60 ps of setup slack step down to the next-smaller cell of
+       their threshold voltage, to 53.8% of the core, before hold repair,
+       and a further round follows while more than 54.0% is left.
+     - make routed-floorplan-check: fails on e03 (54.43%) and on p10
+       (54.01%, about 4 um2 over), passes on p09 (53.7%); p11, the
+       partition of the current RTL with the area recovery, fills
+       53.8% and passes (its whole signoff run had not ended at this commit); closed for the partition when that run passes
    * - I-13
      - The partitions' Liberty views set no slew limit on their inputs, so
        neither the top's repair nor signoff bounds the slew at a partition
@@ -486,8 +491,12 @@ it, the fix, and the run or check that covers it.
        trunks. From t29 on the clock nets are routed, globally and in
        detail, before any other net (flow/kdm_top/clock_route.tcl), and
        the global route of the other nets keeps their wires: t29 reads
-       31.2 ps on its first global route, on t27's placement and tree;
-       not closed until a routed, extracted top of that flow is measured
+       31.2 ps on its first global route, on t27's placement and tree.
+       Its detailed route stood at 54 violations after 15 iterations
+       (6 h 5 min) when its session ended; the route now runs in chunks
+       that each write their block (flow/kdm_top/route_chunks.sh), and
+       t30, on p11's views, is the first top routed that way. Not closed
+       until a routed, extracted top of that flow is measured
    * - I-15
      - A TABLE write cut by core_rst_n and reg_rst_n together was written
        in some partitions and not in others. The staging controller holds

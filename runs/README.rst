@@ -587,6 +587,28 @@ and runs/signoff.csv holds the figures that signoff records.
      - 88,428
      - 12,948
      - 54.01%
+   * - p11
+     - kdm_part
+     - current RTL, ECO rounds with area recovery (scripts of 6a2fa3b), from an empty build folder: placement at 8 threads, back end at 12; tree (5,758 hold buffers), detailed route to 0 violations (1 h 11 min), ECO round 1 (2,335 cells changed, every net routed again to 0 violations; 4 slew misses, 53.863%) and round 2 (1,507 cells changed, every net routed again to 0; no slew miss, setup +9.0 ps on the round's extraction, 53.818%); fill, GDS and views; routed floorplan check passes (53.8%)
+     - +9.0 (ECO round 2's extraction)
+     - n/a
+     - signoff run under way
+     - n/a (incremental)
+     - 0 (router, ECO round 2)
+     - n/a
+     - 12,895 (cells without taps)
+     - 53.82%
+   * - t30
+     - kdm_top
+     - committed flow on p11's routed views (10 threads): in placement at the time of this record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - p10r2t
      - kdm_part
      - p10's ECO round 2 routing only the nets of the 139 changed cells and their neighbours (6,954 nets): 0 slew misses after it, but 7,616 router violations left from its 4th to its 64th iteration; dropped
@@ -634,7 +656,9 @@ Records:
   t16 to t19 (t19 the top of record), the top on p09's views (t20), the
   clean checkout's own top (r1), the top on views with the input slew
   limit (t21), the clock's route after the repair (t22 to t26) and the
-  top on the placed views of p10 (t27v) and on its routed views (t27), and
-  the partition p10 on the current RTL with its ECO and signoff run.
+  top on the placed views of p10 (t27v) and on its routed views (t27), the
+  clock routed first (t29), the partition p10 on the current RTL with its
+  ECO and signoff run, and p11 with the area recovery; t30 (the top on
+  p11's views) is recorded in top_frozen_outline.rst.
 * fault_coverage.rst covers the stuck-at estimate of the partition.
 

@@ -458,6 +458,61 @@ mended: taking 4 um2 out needs another ECO round that routes every net
 again (about 100 minutes), new views, and the top built again on them.
 
 
+p11: the partition of the mended staging controller within 54%
+================================================================
+
+p11 is the partition of the current RTL laid out again with the ECO whose
+rounds also recover area (flow/kdm_part/eco_sizing.tcl, commit 6a2fa3b):
+``make part-place`` at 8 threads, then ``make -f flow/kdm_part_back.mk
+ORFS_CORES=12 part-gds part-views`` from an empty build folder. Placement
+and the tree stage ran with the same scripts as p10 (5,758 hold buffers in the tree stage, as in p10). The
+detailed route went from 22,578 violations to 0 in six iterations
+(1 h 11 min, peak 31.2 GB). Before the ECO the partition fills 53.936% of
+its core.
+
+Each ECO round runs kdm_round_repairs on the round's extraction:
+repair_design at 20% slew and capacitance margins, the drivers of nets
+still over the slew limit sized up, repair_timing -setup with a 5 ps
+margin, area recovery, and hold repair to 10 ps. Area recovery steps a
+buffer or inverter down to the next-smaller cell of its threshold voltage
+where every pin keeps 60 ps of setup slack and the input net 15 ps of
+hold slack, keeps the step only where setup keeps 30 ps and the output
+net's slews stay within 256 ps, and skips clock, spare and don't-touch
+cells and the drivers of macro pins; it stops at 53.8% of the core. A
+round then legalizes and routes every signal net again, and the next
+round follows while a slew or capacitance miss, negative setup slack or
+more than 54.0% utilization is left (FLW-0937), up to three rounds.
+
+- Round 1 (flow/kdm_part/eco.tcl): 7 scan_out ports buffered, 17
+  repeaters in 13 nets, the seven INVx1 drivers of the constant nets
+  sized to INVx2 or INVx3, 3 setup endpoints mended by 28 threshold-voltage
+  swaps, 1,806 cells sized down (36.7 um2, 53.936% to 53.800%), 168 hold
+  buffers; 53.863% after the repairs, 2,335 cells changed. Every signal
+  net (96,003) routed again: 22,961 violations, then 4,005, 3,026, 128, 4
+  and 0 (1 h 20 min, peak 32.7 GB). Its extraction leaves 4 slew misses,
+  worst setup slack +4.9 ps.
+- Round 2 (flow/kdm_part/eco_late.tcl): 28 repeaters in 19 nets and 4
+  cells resized by repair_design, no constant-net driver left to size, 1
+  setup endpoint mended by one cell sized up, 1,284 cells sized down
+  (20.0 um2, 53.874% to 53.800%), 48 hold buffers; 53.818% after the
+  repairs, 1,507 cells changed. Every signal net (96,079) routed again:
+  22,996 violations, then 3,677, 3,213, 148, 4, 1, 1 and 0 (the router's
+  own time 1 h 0 min, peak 34.0 GB). Its extraction leaves no slew or
+  capacitance miss, worst setup slack +9.0 ps, 53.818% (FLW-0937), so no
+  third round ran.
+
+The flow then wrote the fill, the final report, the GDS and the three
+views, one corner a session; the whole back end, from the placed
+partition to the views, took 5 h 2 min on 12 threads (15:52 to 20:54 by
+the run's log). ``python3 scripts/check_floorplan.py
+build/kdm_part_eco/results/asap7/kdm_part/base/6_final.odb --level
+kdm_part --util-max 54`` (the partition's half of make
+routed-floorplan-check) passes its 39 items: 53.8% of the core (cells,
+taps and macros), 12,895 um2 of cells without taps
+(runs/excerpts/kdm_part_p11_own_checks.txt). The layout picture
+doc/img/kdm_part_route.png is drawn from p11's GDS.
+
+
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================
 
