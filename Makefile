@@ -117,8 +117,8 @@ top-gds: top-place
 	$(TOP_BACK_MAKE) KDM_PART_VIEWS=$(abspath $(PART_VIEWS_DIR)) top-gds
 
 # The manifest names the run of each level's layout.
-PART_RUN ?= p10
-TOP_RUN ?= t27
+PART_RUN ?= p11
+TOP_RUN ?= t30
 
 views: top-gds
 	$(PART_BACK_MAKE) part-handoff

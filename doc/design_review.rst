@@ -443,7 +443,9 @@ it, the fix, and the run or check that covers it.
      - make routed-floorplan-check: fails on e03 (54.43%) and on p10
        (54.01%, about 4 um2 over), passes on p09 (53.7%); p11, the
        partition of the current RTL with the area recovery, fills
-       53.8% and passes (its whole signoff run had not ended at this commit); closed for the partition when that run passes
+       53.8% and passes its 39 items, and its whole signoff run with
+       --record passes (runs/excerpts/kdm_part_p11_own_checks.txt,
+       kdm_part_p11_record_run.txt): closed
    * - I-13
      - The partitions' Liberty views set no slew limit on their inputs, so
        neither the top's repair nor signoff bounds the slew at a partition
@@ -516,7 +518,10 @@ it, the fix, and the run or check that covers it.
        source, and the entry read from all eight partitions after each
        cut. It fails on the frozen staging controller at the tenth cut
        (TABLE[3][49] old, TABLE[0][49] new) and passes on the mended one
-       (tb/README.rst)
+       (tb/README.rst). The partition of the mended RTL, p11, is signed
+       off (SIGNOFF PASS with --record, own checks pass); no top of the
+       mended RTL has finished its layout (t30 in detailed routing), and
+       the top of record, t19 on e03, holds the fault: not closed
    * - I-16
      - The plan holds the port registers of both levels within 30 ps of
        their mean clock arrival at each corner. The sign-off command's
@@ -530,8 +535,9 @@ it, the fix, and the run or check that covers it.
        measures every port register of core_clk at each level and corner
        against 30 ps and is a step of ``make signoff``; the flow's
        comments give the plan's figure.
-     - p10, the partition on the current RTL, after its ECO: 22.1, 14.1
-       and 12.2 ps at SS, TT and FF (442 registers), within 30 ps
-       (runs/excerpts/kdm_part_p10_own_checks.txt). The top
-       is not measured on the current RTL; its last figures (t19, t26) are
+     - p11, the partition of record on the current RTL, after its ECO:
+       22.2, 14.6 and 12.2 ps at SS, TT and FF (442 registers), within
+       30 ps (runs/excerpts/kdm_part_p11_own_checks.txt). No routed
+       top of the current RTL is measured (t30, on p11's views: 57.0 ps
+       on its first global route); the last routed figures (t19, t26) are
        over 30 ps, listed as pending (own:port-skew-kdm_top): not closed

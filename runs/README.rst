@@ -578,7 +578,7 @@ and runs/signoff.csv holds the figures that signoff records.
      - n/a
    * - p10
      - kdm_part
-     - mended staging controller (design review I-15), committed flow with HB hold cells, 8 threads: placement, tree (5,758 hold buffers), detailed route to 0 violations (84 min), ECO round 1 (every net routed again, 0 violations, 244 slew misses), round 2 (7 drivers sized up, 32 hold buffers, every net routed again: 23,208 to 0 violations in 90 min, 0 slew misses), views and GDS; whole signoff run with --record: SIGNOFF PASS (partition of record); routed utilization 54.01% fails the own check's 54%
+     - mended staging controller (design review I-15), committed flow with HB hold cells, 8 threads: placement, tree (5,758 hold buffers), detailed route to 0 violations (84 min), ECO round 1 (every net routed again, 0 violations, 244 slew misses), round 2 (7 drivers sized up, 32 hold buffers, every net routed again: 23,208 to 0 violations in 90 min, 0 slew misses), views and GDS; whole signoff run with --record: SIGNOFF PASS; routed utilization 54.01% fails the own check's 54%; superseded by p11
      - +0.3 (signoff, SS)
      - 0
      - +8.6 (signoff, FF); port skew 22.1 ps (SS)
@@ -589,23 +589,23 @@ and runs/signoff.csv holds the figures that signoff records.
      - 54.01%
    * - p11
      - kdm_part
-     - current RTL, ECO rounds with area recovery (scripts of 6a2fa3b), from an empty build folder: placement at 8 threads, back end at 12; tree (5,758 hold buffers), detailed route to 0 violations (1 h 11 min), ECO round 1 (2,335 cells changed, every net routed again to 0 violations; 4 slew misses, 53.863%) and round 2 (1,507 cells changed, every net routed again to 0; no slew miss, setup +9.0 ps on the round's extraction, 53.818%); fill, GDS and views; routed floorplan check passes (53.8%)
-     - +9.0 (ECO round 2's extraction)
-     - n/a
-     - signoff run under way
+     - current RTL, ECO rounds with area recovery (scripts of 6a2fa3b), from an empty build folder: placement at 8 threads, back end at 12; tree (5,758 hold buffers), detailed route to 0 violations (1 h 11 min), ECO round 1 (2,335 cells changed, every net routed again to 0 violations; 4 slew misses, 53.863%) and round 2 (1,507 cells changed, every net routed again to 0; no slew miss, setup +9.0 ps on the round's extraction, 53.818%); fill, GDS and views; whole signoff run with --record: SIGNOFF PASS (partition of record); routed floorplan check passes (53.8%)
+     - +9.0 (signoff, SS)
+     - 0
+     - +8.1 (signoff, FF); port skew 22.2 ps (SS)
      - n/a (incremental)
-     - 0 (router, ECO round 2)
-     - n/a
-     - 12,895 (cells without taps)
+     - 0 (router, ECO round 2); signoff drc and routing pass
+     - 88,428
+     - 12,895
      - 53.82%
    * - t30
      - kdm_top
-     - committed flow on p11's routed views (10 threads): in placement at the time of this record
+     - committed flow on p11's routed views (10 threads): placement (20 min), tree (2,525 hold buffers; port skew 49.3 ps after the branch repair), clock nets routed first (0 violations), global route (overflow 342; port skew 57.0 ps on the repair session's estimate), repair (1,210 buffers in 627 nets, 303 hold buffers); detailed route in chunks, chunk 1 in its first iteration at the time of this record
+     - -68.4 (first global route)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - -12.9 (first global route); port skew 57.0 ps
+     - 342 (global route)
+     - not routed (chunk 1 running)
      - n/a
      - n/a
      - n/a

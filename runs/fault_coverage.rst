@@ -334,3 +334,17 @@ their cause by block and cell (tied sites only in u_quotient, redundant
 ones at the top level, in the lanes and in u_quotient), and they were not
 traced to the netlist's changes one by one. The aborted fault is counted
 as undetected.
+
+p11, the partition of the current RTL within 54%
+================================================
+
+p11 (runs/partition_frozen_outline.rst, section p11) was run the same way
+(``make fault-coverage`` on build/kdm_part_eco's 6_final.v; excerpt in
+runs/excerpts/kdm_part_p11_own_checks.txt): 97,180 cells read, 405,858
+collapsed faults in the totals, 395,051 detected by random patterns (of
+16,384, 3,700 kept), 8,242 by SAT patterns (2,772 patterns), 2,564 proved
+untestable (723 unused, 477 tied, 1,364 redundant), 1 aborted at 20,000
+conflicts, fault coverage 99.37% (uncollapsed 99.15%), test coverage
+100.00%, 6,472 patterns. The cross-check of 1,000 random detections found
+no disagreement; the run took 475.2 s. Against p10 the netlist has 36 more cells and 34 more collapsed faults, all detected;
+the untestable and aborted faults are the same in number in each cause.

@@ -512,6 +512,22 @@ taps and macros), 12,895 um2 of cells without taps
 (runs/excerpts/kdm_part_p11_own_checks.txt). The layout picture
 doc/img/kdm_part_route.png is drawn from p11's GDS.
 
+p11's whole signoff run with ``--record`` (``signoff run
+signoff/kdm_part.toml -j 6 --record``, 63 minutes beside the top's t30,
+runs/excerpts/kdm_part_p11_record_run.txt) says SIGNOFF PASS, 28 checks
+passed; it wrote the partition's rows of runs/signoff.csv. Its figures:
+setup +9.0 ps at SS (p10: +0.3 ps), hold +8.1 ps at FF (p10: +8.6 ps),
+12,895 um2 of cells, 454,330 um of wire, 55.40 mW at TT, static drop
+0.397% (2.78 mV), port skew 18.0 ps and clock skew 46.3 ps in the clocks
+check, 82,661 cells without buffers and ties, 88,428 at synthesis.
+
+Own checks on p11 (same excerpt file): the port-register skew reads 22.2,
+14.6 and 12.2 ps from the mean of 442 registers at SS, TT and FF (limit
+30 ps, PASS at each corner); the shift simulation of the final netlist
+passes its 16 chains (9,041 flops, 822 shift cycles, Icarus); the
+stuck-at estimate reads 99.37% fault coverage and 100.00% test coverage
+(runs/fault_coverage.rst, section p11). p11 is the partition of record.
+
 
 Rebuild of the partition from a clean checkout (stopped)
 ========================================================

@@ -17,7 +17,7 @@ of the frozen RTL. The routed partition of the current RTL (p11, after its
 ECO) is in `doc/img/kdm_part_route.png`. Both pictures are drawn from the
 GDS by `flow/scripts/gds_picture.py` (p11's at a width of 600 pixels).
 
-**Status: the partition of the current RTL (p11) is laid out within 54%, and its signoff run had not ended at this commit; the top of the current RTL is not laid out; not released.**
+**Status: the partition of the current RTL (p11) is signed off, within 54%; the top of the current RTL is not laid out to the end, and the last signed-off top (t19) is of the frozen RTL; not released.**
 
 The current RTL differs from the frozen RTL in the staging controller: a
 table write still pending at the partition's reset is performed in the
@@ -28,12 +28,18 @@ The layouts of record hold that change only at the partition:
 - Partition, current RTL: p11 (scripts of commit 6a2fa3b), routed to no
   violation and through two ECO rounds that also recover area; it fills
   53.818% of its core after routing, within the 54% of the requirements.
-  Its whole signoff run with `--record` had not ended at this commit;
-  the partition rows of the table below are still p10's (the previous
-  layout of the current RTL, 54.01%), except its utilization.
+  Its whole signoff run with `--record` says SIGNOFF PASS, 28 checks
+  (setup +9.0 ps at SS, hold +8.1 ps at FF), and its own checks pass:
+  routed floorplan (39 items), port skew 22.2, 14.6 and 12.2 ps at SS,
+  TT and FF against the plan's 30 ps, scan shift of its 16 chains, and
+  the stuck-at estimate (99.37%).
 - Top, current RTL: no top of the current RTL has finished its layout.
-  t30 (committed flow on p11's views, 10 threads: clock nets routed first,
-  detailed route in chunks that each write their block) was in placement at this commit.
+  t30 (committed flow on p11's views, 10 threads: clock nets routed
+  first, detailed route in chunks that each write their block) had
+  finished its global route (overflow 342) and its repair, and was in
+  the first chunk of its detailed route at this commit, with no ECO,
+  signoff run or own checks. Its port skew read 57.0 ps on the first
+  global route.
 - Last finished and signed-off top: t19, of the frozen RTL, on the frozen
   partition e03 (e03 built with the scripts of commit 479e38d, views
   written again at 330e8db; t19's ECO with the scripts of 4a5db9c). Both
@@ -51,7 +57,7 @@ The layouts of record hold that change only at the partition:
 
 Figures come from the runs named, recorded in `runs/`. p11 is of the
 current RTL, built with the scripts of commit 6a2fa3b; its figures were
-taken at commit 6a2fa3b. e03, t19 and the runs before them are of the
+taken on the flow files of that commit (signoff run and own checks). e03, t19 and the runs before them are of the
 frozen RTL: e03 was built with the scripts of commit 479e38d (views written
 again at 330e8db), t19 (the routed fix and the threshold-voltage ECO on
 t14b) with the ECO scripts of 4a5db9c, and t19's figures were taken on the
@@ -61,21 +67,21 @@ off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 amplitudes per cycle (goal >= 63.9) | 64.00 | bench +test=workload (signoff e03) |
-| Input rate | about 107 bits per cycle (goal >= 106.5) | 106.67 | bench +test=workload (signoff e03) |
+| Throughput | 64 amplitudes per cycle (goal >= 63.9) | 64.00 | bench +test=workload (signoff of p11) |
+| Input rate | about 107 bits per cycle (goal >= 106.5) | 106.67 | bench +test=workload (signoff of p11) |
 | Staging read to lane input register | within 3 cycles | exactly 3, asserted in every bench run; stages +694.7, +642.3, +498.4 ps at SS | RTL assertion, part-rebank on e03 (`doc/technology_change.rst`) |
 | Withdrawn 256x64 macro | absent | absent from every netlist, view and GDS of both levels (15 files) | `make withdrawn-check-final` (e03, t19) |
-| kdm_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record` (e03, frozen RTL: also with `--release`) | signoff of p10 (`runs/excerpts/kdm_part_p10_record_run.txt`) |
+| kdm_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record` (e03, frozen RTL: also with `--release`) | signoff of p11 (`runs/excerpts/kdm_part_p11_record_run.txt`) |
 | kdm_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | signoff of t19 (`runs/excerpts/kdm_top_t19_record_run.txt`) |
-| Setup at SS, 875 MHz, kdm_part | no violation | +0.3 ps | signoff of p10 |
-| Hold at SS and FF, kdm_part | no violation | +8.6 ps | signoff of p10 |
-| Static IR drop, kdm_part | at most 0.5% per rail | 0.397% (2.78 mV) on the worse rail | signoff of p10 |
-| Partition size | about 83,000 cells (166,000 locked ceiling) | 82,661 without buffers and ties, 88,428 synthesized | signoff of p10 |
+| Setup at SS, 875 MHz, kdm_part | no violation | +9.0 ps | signoff of p11 |
+| Hold at SS and FF, kdm_part | no violation | +8.1 ps (FF) | signoff of p11 |
+| Static IR drop, kdm_part | at most 0.5% per rail | 0.397% (2.78 mV) on the worse rail | signoff of p11 |
+| Partition size | about 83,000 cells (166,000 locked ceiling) | 82,661 without buffers and ties, 88,428 synthesized | signoff of p11 |
 | Partition utilization | 54% routed | 53.8% of the core after the ECO (53.818% by the ECO's own count) | routed floorplan check of p11 (`runs/excerpts/kdm_part_p11_own_checks.txt`) |
-| Partition routing, DRC, LVS | clean | clean; the router's own count after the ECO's last route is 0 | signoff of p10 |
+| Partition routing, DRC, LVS | clean | clean; the router's own count after the ECO's last route is 0 | signoff of p11 |
 | Setup and hold, kdm_top | no violation | setup +12.9 ps at SS, hold +1.8 ps at FF; t14bw +23.8 ps and +1.7 ps | signoff of t19 (`runs/excerpts/kdm_top_t19_record_run.txt`) |
 | Slew and capacitance, kdm_top | none over | none over at the top's own cells at SS, TT and FF (worst 0.3042 ns at SS against 0.32 ns); no capacitance; t14bw 1 pin (0.3395 ns). At the partitions' input pins, which the views did not limit, 903 of 1,920 are over 320 ps at SS (design review I-13) | signoff of t19; `scripts/partition_pin_slew.tcl` |
-| Port skew, kdm_part | within 30 ps of the port registers' mean at each corner (plan; sign-off command 57 ps) | 22.1 ps at SS, 14.1 ps at TT, 12.2 ps at FF (442 registers) | `make port-skew` on p10 (`runs/excerpts/kdm_part_p10_own_checks.txt`) |
+| Port skew, kdm_part | within 30 ps of the port registers' mean at each corner (plan; sign-off command 57 ps) | 22.2 ps at SS, 14.6 ps at TT, 12.2 ps at FF (442 registers) | `make port-skew` on p11 (`runs/excerpts/kdm_part_p11_own_checks.txt`) |
 | Port skew, kdm_top | within 30 ps of the port registers' mean at each corner (plan; sign-off command 57 ps) | not met: 50.4 ps at SS, 49.0 ps at TT, 50.7 ps at FF (t19); 54.0 ps on t26's repaired route; no top of the current RTL yet (pending row `own:port-skew-kdm_top`). Clock pin slew 59.99 ps at TT (at most 60) | signoff of t19; route stage of t26 |
 | Global route of the top | no overflow before detailed routing | 652 in the layer totals after 10 rounds (t14b's second global route); 0 after 34 rounds on t10's tree (g50), but with the clock wires detoured (setup -619 ps on that route) | `runs/top_frozen_outline.rst` |
 | Static IR drop, kdm_top | at most 2.0% per rail | VDD 1.466%, VSS 1.514% | signoff of t19 |
@@ -88,7 +94,7 @@ off.
 | SLVT share | at most 28% of cells | kdm_top own 6.62%, both levels 1.26% | `make vt-share` (e03, t19) |
 | Routed utilization and channels | partition 54%, channels at most 12 um | partition 53.8% (p11, passes its 39 items; p10 54.01% and e03 54.43% failed); top passes its 58 items (t19) | `make routed-floorplan-check` (p11's half; t19) |
 | Two-cycle class-size writes | proved | proved by k-induction; fails on a mutated block | `make mcp-proof`, `make mcp-proof-negative` |
-| Stuck-at fault coverage of kdm_part under full scan (own estimate) | reported | 99.37% fault coverage, 100.00% test coverage (one fault aborted; e03 99.43%) | `make fault-coverage` on p10 (`runs/fault_coverage.rst`) |
+| Stuck-at fault coverage of kdm_part under full scan (own estimate) | reported | 99.37% fault coverage, 100.00% test coverage (one fault aborted; e03 99.43%) | `make fault-coverage` on p11 (`runs/fault_coverage.rst`) |
 
 ## RTL freeze
 
@@ -119,14 +125,24 @@ Closed:
   and 20 of 20 in kdm_top.
 - kdm_part of the current RTL (p11): routed to no violation through two
   ECO rounds, 53.8% of the core after routing; the partition's half of
-  the routed floorplan check passes its 39 items.
+  the routed floorplan check passes its 39 items. Its whole signoff
+  run with `--record` says SIGNOFF PASS, 28 checks, and wrote the
+  partition's rows of `runs/signoff.csv` (setup +9.0 ps at SS, hold
+  +8.1 ps at FF, 55.40 mW at TT, static drop 0.397%); its port skew is
+  within the plan's 30 ps at SS, TT and FF.
+- Scan: the partition's 16 chains and the top's 17, the shift simulation
+  of the partition's final netlist (`make scan-shift-part` on p11, 16
+  chains, 9,041 flops), a scan description for a test tool, and the
+  partition's stuck-at coverage from our own fault simulator (99.37% on
+  p11).
 - The class-size writes' two-cycle paths in the top's SDC, proved on the
   configuration block (`make mcp-proof`, design review I-8).
 - Timing views: each level's Liberty tables are written one corner a
   session and measured with the load on each output port; the
   partition's views carry a 320 ps slew limit on every data input
-  (design review I-13). The withdrawn macro is in no netlist, view or GDS
-  of either level of record (e03, t19).
+  (design review I-13). `make withdrawn-check-final` found the withdrawn
+  macro in no netlist, view or GDS of e03 and t19; it reads both levels,
+  so it has not run on p11.
 - kdm_top of the frozen RTL (t19, on e03): its whole signoff run with
   `--record` says SIGNOFF PASS, 29 checks (setup +12.9 ps at SS, hold
   +1.8 ps at FF, 457.1 mW at TT, static drop VDD 1.466% and VSS 1.514%),
@@ -138,7 +154,10 @@ Closed:
 
 Open (`runs/`, `doc/design_review.rst`):
 
-- The top of the current RTL (design review I-15). t30, the top on p11's views, was in placement at this commit. Its ECO,
+- The top of the current RTL (design review I-15). t30, the top on
+  p11's views, was in the first chunk of its detailed route at this
+  commit; its first global route read setup -68.4 ps, hold -12.9 ps and
+  a port skew of 57.0 ps before its repair. Its ECO,
   the top's signoff run, own checks, records, views and the hand-off of
   both levels of the current RTL are still to come; the top of record
   is t19, of the frozen RTL.
@@ -147,8 +166,10 @@ Open (`runs/`, `doc/design_review.rst`):
   views, t27's first global route read 87.0 ps, where the tree's west
   trunk detoured round the strip's centre; with the clock nets routed
   first (`flow/kdm_top/clock_route.tcl`) t29 read 31.2 ps on its first
-  global route and 23.9 ps on the clock's own extracted route. No routed
-  top of the current RTL is measured. Listed as pending
+  global route and 23.9 ps on the clock's own extracted route, and t30
+  on p11's views 57.0 ps on its first global route (its tree stage left
+  49.3 ps, against t27's 25.3 ps, not yet traced). No routed top of the
+  current RTL is measured. Listed as pending
   (`own:port-skew-kdm_top`).
 - The top's detailed route (design review I-14): on p10's views it
   started from 44,000 to 47,000 violations, and t27 stood at 58 after 14
